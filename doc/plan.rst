@@ -1,0 +1,227 @@
+drumlin_rast plan
+=================
+
+``drumlin_rast`` is one stripe engine of a multi-beam mask writer. It takes
+figure edges that are already clipped to 64 x 64-pixel tiles, adds each
+pixel's exact covered area and cover delta into a banked tile buffer, then
+sweeps the finished tile four rows at a time. Each pixel is quantized to one
+of 16 dose levels with the rounding error carried along the row, and the
+levels leave as 64-bit gray words. The block is built flat, as one level, in
+ASAP7 at 1.0 GHz. The ports, the record and word formats, the register ring
+and the exact arithmetic are in the interface document. This plan covers how
+the block is built.
+
+The cell method is the one of the scanline rasterizers in the reference
+documents (*A Vector Graphic Accelerator for Embedded Systems* and *Design of
+Effective Memory Architectures for Mobile 2D/3D Graphics Processor*): every
+pixel carries a cover value and an area value, and a running sum of the
+covers along the row plus the pixel's own area gives its coverage.
+
+Data flow
+---------
+
+Records enter on the west edge and gray words leave on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - edge queue
+     - ``edge_queue``
+     - input skid register, 256-entry FIFO in the two 256x64 macros, skid on
+       the read side
+   * - edge setup
+     - ``edge_setup``
+     - clamps and orients the edge, drops edges that write no pixel, computes
+       the weight and the two slopes by pipelined division, holds the tile
+       start barrier and applies a pending configuration
+   * - lane dispatch
+     - ``lane_dispatch``
+     - hands each set-up edge to a free lane and holds the tile end barrier
+   * - cell lanes
+     - ``cell_lane`` x ``LANES``
+     - walk one edge through the tile, one cell update every other cycle
+   * - bank crossbar
+     - ``bank_xbar``
+     - one queue per lane at each bank, one round-robin arbiter per bank, and
+       the merge of same-word updates
+   * - bank engines
+     - ``bank_rmw`` x 4
+     - four-cycle read-modify-write of one bank, hazard forwarding, the port
+       muxes of the bank's two macros, and the sweep's read and clear
+   * - sweep
+     - ``tile_sweep``
+     - reads and clears the finished set four rows at a time, one pixel a
+       cycle for each row quantizer
+   * - row quantizers
+     - ``row_quantizer`` x 4
+     - running cover sum, coverage, clamp, error carry and 16-level rounding
+   * - gray packer
+     - ``gray_pack``
+     - packs 16 levels of a row into a word, output FIFO, ``gray_last``
+   * - register ring
+     - ``config_ring``
+     - ring shift register, holding registers, status, and the crossings
+       between ``ring_clk`` and ``clk``
+   * - memory BIST
+     - ``mem_bist``
+     - March C- test of all ten macros and the zero pass after a reset
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``. ``LANES`` is set in ``drumlin_pkg``.
+
+Pipeline and rates
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Rate
+   * - edge input
+     - one record per two cycles, since each queue macro alternates a push
+       and a pop
+   * - edge setup
+     - one edge per two cycles
+   * - each lane
+     - one cell update per two cycles
+   * - each bank
+     - one read-modify-write per two cycles, of up to four pixels of one word
+   * - sweep
+     - four pixels per cycle, one tile every 1,024 cycles
+   * - gray output
+     - one word per four cycles on average
+
+Update throughput is ``LANES``/2 per cycle when no two lanes need one bank at
+once.
+
+Number formats
+--------------
+
+Coordinates have 8 fraction bits (1/256 pixel), and the weight of an edge is
+a 13-bit fraction of full dose, where 4096 is full dose. The cover of a piece
+is the difference of ``floor(w * y / 256)`` at its two ends, so the covers of
+one edge telescope. Around a closed figure the ends meet, and the cover of
+every row sums to exactly zero past the figure's right edge, whatever the
+dose and the rounding. The area of a piece is the covered part of its own
+pixel, rounded down. Both are 16-bit two's complement, added modulo
+2\ :sup:`16`.
+
+Full scale is 4096. A pixel fully inside a full-dose figure gets exactly 4096
+from the covers of the edges to its left, and a pixel whose left border is an
+edge gets exactly 4096 from its own area. The quantizer reads coverage as a
+signed 16-bit number, so seven overlapping full-dose figures (28,672) are
+exact, and an eighth wraps. The error carry is saturated to 14 bits, which
+holds any carry that sensible thresholds give and bounds it for the others.
+
+Tile buffer
+-----------
+
+A tile buffer word holds four horizontally adjacent pixels, each a 16-bit
+cover (low half) and a 16-bit area (high half), so a tile is 1,024 words and
+fills one set of four banks of 256 words. For pixel (x, y) the word column is
+``wc = x >> 2``, the bank is ``(y + wc) mod 4`` and the address in the bank is
+``{y, wc >> 2}``.
+
+With this skew a lane that walks along a row changes bank at every word, and
+the four rows of one sweep group always sit in four different banks at the
+same word column. An edge of slope -1/4 keeps ``y + x/4`` constant and stays
+in one bank. To carry such edges at full rate, each lane has a queue of its
+own at each bank. The bank's arbiter takes from the granted queue every entry
+at its head that hits the same set and word, up to four, into one
+read-modify-write with four pixel adders. The merge ends before an entry
+whose pixel is already in it, because one pixel has one adder; that entry
+starts the next read-modify-write, and forwarding gives it the sum. A shallow
+edge then costs one read-modify-write per word, and four lanes on one bank
+need exactly that bank's rate.
+
+Read-modify-write takes exactly four cycles. The read is issued in cycle 0
+(an even cycle), the read data passes only the forwarding mux and is
+registered in cycle 1, the sum is registered in cycle 2, and the word is
+written in cycle 3 (an odd cycle). Because a bank reads only every other
+cycle, only the one update ahead can still be in flight, so the hazard unit
+compares one address. The compare includes the set, since the last updates
+of one tile and the first of the next can meet in a bank pipeline.
+
+Tile barriers
+-------------
+
+Tile k after a core reset uses set k mod 2. Edge setup holds the first record
+of a tile until the sweep has written its last zero into that set, so no tile
+ever adds into a set that the sweep owns. At that moment a pending
+configuration becomes active for the tile.
+
+The tile end travels behind the last edge of a tile. A record that setup
+drops still passes its ``tile_end`` flag on as a bare token, and the
+empty-tile end record is never dropped. Dispatch hands the set to the sweep
+once the token has passed and no lane, crossbar queue or bank pipeline still
+holds an update of that set. Edges of the next tile go to the other set and
+keep flowing meanwhile.
+
+The sweep reads each word of the finished set once, writes zero to it in the
+bank's next write slot and passes the four pixels on, so the set is clear
+when the next tile starts on it.
+
+Configuration
+-------------
+
+Configuration crosses from the ring to the core as held data qualified by a
+synchronized four-phase request and acknowledge. The ring's transfer register
+has no reset, so a transfer that a reset cuts is taken whole or not at all.
+Status and the reload request cross back the same way, and nothing else
+crosses. A transfer is held in the core as pending and takes effect at the
+next tile start, so a tile never mixes two dose scales or two sets of
+thresholds.
+
+Resets and modes
+----------------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through a two-flop reset synchronizer in their own domain. Every other flop
+has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous reset. ``edge_ready`` and ``gray_valid`` are gated by the
+synchronized core reset, which asserts at once.
+
+After a core reset the core writes zero to the tile buffer and raises the
+reload request. We keep the request up as a level until a transfer has
+arrived, so a ring reset that clears the ring's copy of the request does not
+lose the reload: the ring sees the request again when it leaves reset.
+
+The modes are ``func`` and ``shift``. Memory BIST runs in ``func`` at the core
+clock. In ``shift`` both clocks run at 100 MHz, ``scan_en`` and ``test_mode``
+are high, and ``test_mode`` releases the reset synchronizers.
+
+Memory BIST
+-----------
+
+BIST is started by ``BIST_START`` in a configuration transfer. It drops
+``edge_ready`` at once. If a tile is open, it is refused and flagged.
+Otherwise it waits until every stage has drained, tests all ten macros in
+parallel with March C- and two data backgrounds, ends by writing zero, and
+reports done and a fail bit per macro.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+   * - ring
+     - ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+
+Clock gates, through the ``clock_gate`` wrapper on the ICG cell with its test
+enable on ``scan_en``, sit on each lane, each bank engine, the sweep, the row
+quantizers and BIST.
