@@ -459,12 +459,15 @@ sweep. Each tile therefore uses one configuration as a whole, and the first
 tile that uses a transfer is the first tile to start after the transfer has
 reached the core.
 
-Seen from the ports, a tile whose ``tile_end`` record was transferred before
-the ``ring_update`` edge uses the old configuration. A tile whose first
-record is transferred after the core has taken the transfer, and after every
-earlier tile has produced its first gray word, uses the new one. Tiles in
-between may use either, and once a tile uses the new configuration, every
-later tile does too.
+Seen from the ports, a tile starts within 16 cycles of the transfer of its
+first record when the queue is empty and every earlier tile has produced its
+first gray word, because its set is then free. For such a tile, a first
+record transferred 64 cycles or more before the ``ring_update`` edge means
+the old configuration, and a first record transferred more than 4
+``ring_clk`` periods plus 16 cycles after the edge means the new one. Tiles
+in between may use either, and once a tile uses the new configuration, every
+later tile does too. A tile whose records wait in the queue starts later, so
+it can use a transfer that arrived after its records.
 
 Memory BIST
 -----------

@@ -1,0 +1,16 @@
+// Clock gate on the kit's integrated clock gating cell
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .GCLK (gclk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk)
+  );
+
+endmodule

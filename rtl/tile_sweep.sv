@@ -1,0 +1,227 @@
+// Sweep of finished tile sets. For each row group and word column all four
+// banks are read in one read phase, one row each, and the bank engines write
+// zero back. The four words are then handed out one pixel a cycle to the four
+// row quantizers while the next column is read, so one set takes 1,024 cycles.
+// Sets are swept in tile order and are free again after their last zero.
+module tile_sweep (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+
+  // tile start from edge setup
+  input  logic                tile_start,
+  input  logic                tile_set,
+  input  logic [239:0]        tile_thresholds,
+  output logic [1:0]          set_free,
+
+  // tile end from dispatch, every update of the tile written
+  input  logic                tile_done,
+  input  logic                tile_done_set,
+
+  // bank engines
+  output logic                sw_valid,
+  output logic                sw_set,
+  output logic [3:0][7:0]     sw_addr,
+  input  logic [3:0][127:0]   sw_rdata,
+  output logic [1:0]          sweep_owns,
+
+  // row quantizers, row 4g+j on index j
+  output logic                px_valid,
+  output logic                px_row_start,
+  output logic [3:0][15:0]    px_cover,
+  output logic [3:0][15:0]    px_area,
+  output logic [239:0]        thresholds,
+
+  // pack_ready is sampled only when a chunk of 16 pixels per row is about to
+  // start (x = 0, 16, 32, 48). When it is high, all 16 pixels of every row of
+  // the chunk are delivered in the next 16 cycles without another look at it,
+  // so gray_pack raises it only with room for four more words beyond every
+  // pixel it has been sent. When it is low, no pixel is sent.
+  input  logic                pack_ready,
+
+  output logic                sweep_idle
+);
+
+  logic         phase;
+  logic         gclk;
+  logic         gate_enable;
+
+  logic [1:0][239:0] set_thresholds;
+  logic [1:0]   pending;
+  logic         next_set;
+  logic         current_set;
+
+  logic         busy;
+  logic         running;
+  logic [1:0]   prime;
+  logic [9:0]   position;
+  logic [3:0]   column;
+  logic [1:0]   pixel;
+  logic         chunk_start;
+  logic         advance;
+  logic         start;
+  logic         read_next;
+  logic [7:0]   read_word;
+  logic         last_read;
+  logic [2:0]   zero_delay;
+
+  logic [3:0][31:0] bank_pixel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  assign gate_enable = rst | tile_start | tile_done | busy | (|pending) | px_valid | (|zero_delay);
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (gate_enable),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // thresholds of each set, latched at its tile start
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (tile_start && (tile_set == 1'(s))) begin
+        set_thresholds[s] <= tile_thresholds;
+      end
+    end
+  end
+
+  assign thresholds = set_thresholds[current_set];
+
+  // stream position
+  assign column = position[5:2];
+  assign pixel = position[1:0];
+
+  assign start = !busy && pending[next_set] && !phase;
+  assign chunk_start = (pixel == 2'd0) && (column[1:0] == 2'd0);
+  assign advance = running && (!chunk_start || (pack_ready && !phase));
+  assign read_next = advance && (pixel == 2'd0) && (position[9:2] != 8'd255);
+  assign read_word = start ? 8'd0 : position[9:2] + 8'd1;
+  assign last_read = read_next && (position[9:2] == 8'd254);
+
+  // The first word column is read right at the start. Its data is in the bank
+  // engines' sweep registers three cycles later, when the stream begins.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      running <= 1'b0;
+      prime <= 2'd0;
+      position <= 10'd0;
+      next_set <= 1'b0;
+      current_set <= 1'b0;
+      pending <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (tile_done && (tile_done_set == 1'(s))) begin
+          pending[s] <= 1'b1;
+        end else if (start && (next_set == 1'(s))) begin
+          pending[s] <= 1'b0;
+        end
+      end
+      if (start) begin
+        busy <= 1'b1;
+        current_set <= next_set;
+        next_set <= ~next_set;
+        prime <= 2'd3;
+        position <= 10'd0;
+      end else if (prime != 2'd0) begin
+        prime <= prime - 2'd1;
+        running <= prime == 2'd1;
+      end else if (advance) begin
+        position <= position + 10'd1;
+        if (position == 10'd1023) begin
+          busy <= 1'b0;
+          running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // reads of the next word column, row j from bank (j + column) mod 4
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      sw_valid <= 1'b0;
+    end else begin
+      sw_valid <= start | read_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (start || read_next) begin
+      sw_set <= start ? next_set : current_set;
+      for (int b = 0; b < 4; b++) begin
+        logic [1:0] row;
+        row = 2'(b) - read_word[1:0];
+        sw_addr[b] <= {read_word[7:4], row, read_word[3:2]};
+      end
+    end
+  end
+
+  // The last zero is written three cycles after its read was sent out.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      zero_delay <= 3'd0;
+      set_free <= 2'b11;
+      sweep_owns <= 2'b00;
+    end else begin
+      zero_delay <= {zero_delay[1:0], last_read};
+      for (int s = 0; s < 2; s++) begin
+        if (tile_start && (tile_set == 1'(s))) begin
+          set_free[s] <= 1'b0;
+        end else if (zero_delay[2] && (current_set == 1'(s))) begin
+          set_free[s] <= 1'b1;
+        end
+        if (tile_done && (tile_done_set == 1'(s))) begin
+          sweep_owns[s] <= 1'b1;
+        end else if (zero_delay[2] && (current_set == 1'(s))) begin
+          sweep_owns[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // pixel of each bank, then the bank of each row
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_pixel[b] = sw_rdata[b][32*pixel+:32];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      px_valid <= 1'b0;
+      px_row_start <= 1'b0;
+    end else begin
+      px_valid <= advance;
+      px_row_start <= advance && (column == 4'd0) && (pixel == 2'd0);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (advance) begin
+      for (int j = 0; j < 4; j++) begin
+        logic [1:0] bank;
+        bank = 2'(j) + column[1:0];
+        px_cover[j] <= bank_pixel[bank][15:0];
+        px_area[j] <= bank_pixel[bank][31:16];
+      end
+    end
+  end
+
+  assign sweep_idle = !busy && (pending == 2'b00) && !px_valid;
+
+  // A tile never starts on a set that is not free.
+  always_ff @(posedge clk) begin
+    if (!rst && tile_start) begin
+      assert (set_free[tile_set]);
+    end
+  end
+
+endmodule
