@@ -77,9 +77,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/sdc/func.sdc",
-      "flow/sdc/shift.sdc",
-      "flow/sdc/drumlin_rast.sdc"
+      "flow/sdc/func.sdc"
     ]
   },
   "goal": {

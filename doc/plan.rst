@@ -225,3 +225,85 @@ Clocks
 Clock gates, through the ``clock_gate`` wrapper on the ICG cell with its test
 enable on ``scan_en``, sit on each lane, each bank engine, the sweep, the row
 quantizers and BIST.
+
+Floorplan
+---------
+
+The outline follows from the synthesized netlist after scan replacement. With
+three lanes that is 13,151 um2 of standard cells, and the ten macros add
+12,640 um2 (8 x 16.72 x 84.0 plus 2 x 16.72 x 42.0). At 56% utilization,
+counted as cells plus macros over the core, the core needs about 46,060 um2.
+The core height is a whole number of 2.16 um steps (eight rows, which also
+keeps the macros on the M4 track pitch), the die keeps a 2.16 um margin on
+every side, and the die is exactly 1.5 times wider than tall. Of the heights
+near the goal, 174.96 um gives a core of 264.60 x 174.96 um, a die of
+268.92 x 179.28 um and 55.7% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - bank pair
+     - 55.44
+     - two 16.72 um macros and a 22 um channel
+   * - gap between pairs
+     - 14.28
+     - (264.60 - 4 x 55.44) / 3
+   * - bank row height
+     - 84.0
+     - one macro, flush with the north core edge to within one row
+   * - south band
+     - 90.96
+     - core height less the bank row, for setup, lanes, crossbar, sweep,
+       quantizers, packer and ring
+   * - queue pair
+     - 55.44 x 42.0
+     - the same pair form as a bank, in the south-west corner
+
+The tile buffer is a row of four bank pairs along the north edge. In each pair
+the set-0 macro is mirrored (pins east) and the set-1 macro keeps its pins
+west, so both face the 22 um channel that holds that bank's engine, and the
+read data path of both macros stays short. Each channel is wide enough for
+the bank engine of about 3,000 cells and one hold cell on each of the 276
+macro inputs of the pair.
+
+The two queue macros sit in the south-west corner as a smaller pair of the
+same kind, facing a channel that holds the queue logic. The ``edge_*`` pins are
+on the west edge between the queue pair and the bank row, so their wires reach
+the queue channel without crossing a macro.
+Edge setup, dispatch and the lanes fill the south band from west to centre,
+and the crossbar queues sit under the four channels. The sweep, the row
+quantizers and the gray packer sit in the south-east, with the ``gray_*``
+pins on the east edge below the bank row. Ring, test, clock and reset pins are
+on the south edge east of the queue pair, ``clk`` near the middle.
+
+Each channel mouth has a soft placement blockage 8 um deep, so that global
+placement leaves room for the routes into the macro pins. The macros sit flush
+with the core edges, so no short row beside a macro loses its taps. Taps are
+placed every 25 um, within the kit's 30 um rule, with an end cap at each row
+end.
+
+Power grid
+----------
+
+The standard-cell rails are on M1 and M2, straps run on M5, M6 and M7, and a
+mesh on M8 and M9 carries power only. Signals route on M1 to M7. The M5
+straps cross the macros to reach their M4 supply stripes. VDD and VSS bumps
+alternate in a checkerboard on a 50 um array whose sites are 25 um from the
+die's lower-left corner. A bump is modelled by the M9 strap points under its
+16 um pad, and the grid has no other source. The M8 and M9 straps are 1.6 um
+wide, one of each net every 10 um, so at least two straps of each net pass
+under every pad of that net. ``flow/bumps.tcl`` writes the feed points into
+``flow/bumps.toml``, which the sign-off configuration includes.
+
+Scan
+----
+
+Every flop is replaced by its scan twin before placement, so placed timing
+includes the scan mux. After placement the flops are stitched into eight
+chains: seven on ``clk`` and one on ``ring_clk``, none mixing clock domains.
+The two reset synchronizers and both stages of every clock-domain
+synchronizer stay out of the chains, so no chain ends on a synchronizer's
+first stage and no shift path crosses a domain.

@@ -1,0 +1,250 @@
+# drumlin_rast implementation flow (asap7)
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+FLOW_DIR := $(CURDIR)/flow
+BUILD := $(CURDIR)/build/flow
+NUM_CORES := 8
+
+RTL_FILES := $(CURDIR)/rtl/drumlin_pkg.sv $(filter-out %/drumlin_pkg.sv,$(wildcard $(CURDIR)/rtl/*.sv))
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN. The platform sets this
+# list itself, which only the command line overrides.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_DIR=$(FLOW_DIR) RTL_FILES="$(RTL_FILES)" \
+	WORK_HOME=$(BUILD) RESULTS_DIR=$(BUILD)/synth LOG_DIR=$(BUILD)/synth/log \
+	REPORTS_DIR=$(BUILD)/synth/report OBJECTS_DIR=$(BUILD)/synth/objects \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+OPENROAD := env FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: synth floorplan place scan cts route final signoff check-chain-list bumps check-tests check-targets check-chains check-targets-tests clean-flow
+
+synth: $(BUILD)/synth/1_2_yosys.v
+
+$(BUILD)/synth/1_2_yosys.v: $(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/sdc/func.sdc
+	rm -f $(BUILD)/synth/1_*
+	mkdir -p $(BUILD)/synth
+	$(ORFS) vars
+	$(ORFS) $(BUILD)/synth/1_2_yosys.v
+	$(OPENROAD) $(FLOW_DIR)/synth_report.tcl > $(BUILD)/synth/synth_report.log 2>&1
+	grep '^synth' $(BUILD)/synth/synth_report.log
+
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl checks.tcl scan_replace.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl bumps.tcl)
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/synth/1_2_yosys.v $(FLOORPLAN_SCRIPTS) $(wildcard $(FLOW_DIR)/sdc/*.sdc)
+	mkdir -p $(BUILD)/floorplan
+	$(OPENROAD) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log; exit $${PIPESTATUS[0]}
+
+place: $(BUILD)/place/place.odb
+
+$(BUILD)/place/place.odb: $(BUILD)/floorplan/floorplan.odb $(addprefix $(FLOW_DIR)/,place.tcl report.tcl picture.tcl picture.py)
+	mkdir -p $(BUILD)/place
+	$(OPENROAD) $(FLOW_DIR)/place.tcl 2>&1 | tee $(BUILD)/place/place.log; exit $${PIPESTATUS[0]}
+	klayout -b -r $(FLOW_DIR)/picture.py -rd boxes=$(BUILD)/place/boxes.txt -rd image=$(BUILD)/place.png
+
+scan: $(BUILD)/scan/scan.odb
+
+$(BUILD)/scan/scan.odb: $(BUILD)/place/place.odb $(addprefix $(FLOW_DIR)/,setup.tcl scan_stitch.tcl)
+	mkdir -p $(BUILD)/scan
+	$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl 2>&1 | tee $(BUILD)/scan/scan.log; exit $${PIPESTATUS[0]}
+
+CORNER_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup_corners.tcl report_corners.tcl)
+
+cts: $(BUILD)/cts/cts.odb
+
+$(BUILD)/cts/cts.odb: $(BUILD)/scan/scan.odb $(FLOW_DIR)/cts.tcl $(CORNER_SCRIPTS)
+	mkdir -p $(BUILD)/cts
+	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log; exit $${PIPESTATUS[0]}
+
+route: $(BUILD)/route/route.odb
+
+$(BUILD)/route/grt.odb: $(BUILD)/cts/cts.odb $(addprefix $(FLOW_DIR)/,global_route.tcl route_layers.tcl) $(CORNER_SCRIPTS)
+	mkdir -p $(BUILD)/route
+	$(OPENROAD) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(BUILD)/route/grt.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/route/route.odb: $(BUILD)/route/grt.odb $(FLOW_DIR)/route.tcl
+	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/route/route.log; exit $${PIPESTATUS[0]}
+
+final: $(BUILD)/final/final.gds
+
+# GDS from the DEF with the platform's layer map; the technology file names
+# its LEFs relative to the DEF's folder, so it is written there.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(addprefix $(FLOW_DIR)/,final.tcl picture.tcl chain_list.tcl) $(CORNER_SCRIPTS)
+	mkdir -p $(BUILD)/final
+	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/final/final.log; exit $${PIPESTATUS[0]}
+	klayout -b -r $(FLOW_DIR)/picture.py -rd boxes=$(BUILD)/final/boxes.txt -rd image=$(BUILD)/final.png
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/final/drumlin_rast.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)/final
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=drumlin_rast -rd in_def=$(BUILD)/final/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/final/drumlin_rast.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(BUILD)/final/gds.log; exit $${PIPESTATUS[0]}
+
+# The chain list check against a stitched database with two scan inputs swapped
+check-chain-list: $(BUILD)/scan/scan.odb
+	$(OPENROAD) $(FLOW_DIR)/chain_list_tests.tcl 2>&1 | tee $(BUILD)/scan/chain_list_tests.log | grep -E '^(check_chain_list|PASS|FAIL)'; exit $${PIPESTATUS[0]}
+
+# Sign-off on a fresh build of every stage
+signoff:
+	$(MAKE) final
+	signoff run signoff/drumlin_rast.toml -j $(NUM_CORES)
+
+# Feed points for the sign-off configuration's power sources
+bumps: $(BUILD)/floorplan/floorplan.odb
+	cp $(BUILD)/floorplan/bumps.toml $(FLOW_DIR)/bumps.toml
+
+# The flow's own checks, each against a broken copy of the floorplan
+check-tests: $(BUILD)/floorplan/floorplan.odb
+	$(OPENROAD) $(FLOW_DIR)/check_tests.tcl 2>&1 | tee $(BUILD)/check_tests.log | grep -E '^(PASS|FAIL|[0-9]+ passed)'; exit $${PIPESTATUS[0]}
+
+# Floorplan, pin, scan and layer targets on CHECK_DB, and the chains of a
+# stitched database when SCAN_DB names one
+CHECK_DB ?= $(BUILD)/place/place.odb
+SCAN_DB ?=
+CHECKS_DIR := $(CURDIR)/build/checks
+CHECK_ENV := env FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD) CHECKS_DIR=$(CHECKS_DIR)
+CHECK_TOOL := openroad -no_init -no_splash -exit -threads 4
+
+check-targets:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) SCAN_DB=$(SCAN_DB) $(CHECK_TOOL) $(FLOW_DIR)/check_targets.tcl 2>&1 | tee $(CHECKS_DIR)/check_targets.log; exit $${PIPESTATUS[0]}
+
+check-chains:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) CHECKS=scan_chains SCAN_DB=$(or $(SCAN_DB),$(BUILD)/scan/scan.odb) $(CHECK_TOOL) $(FLOW_DIR)/check_targets.tcl 2>&1 | tee $(CHECKS_DIR)/check_chains.log; exit $${PIPESTATUS[0]}
+
+# Each target check against broken copies of CHECK_DB
+check-targets-tests:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) $(CHECK_TOOL) $(FLOW_DIR)/check_targets_tests.tcl 2>&1 | tee $(CHECKS_DIR)/check_targets_tests.log | grep -E '^(PASS|FAIL|[0-9]+ passed)'; exit $${PIPESTATUS[0]}
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+
+# Continuous integration: every step runs, and the summary line counts them
+SIGNOFF_CONFIG := signoff/drumlin_rast.toml
+CI_STEPS := ci-model ci-function ci-flow ci-early ci-targets
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "CI $$step: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "CI $$step: FAIL"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 model/test_model.py
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+
+ci-flow:
+	$(MAKE) --no-print-directory place check-tests
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.odb --out build/signoff/early -j $(NUM_CORES)
+
+ci-targets:
+	$(MAKE) --no-print-directory check-targets check-targets-tests
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-targets
+
+# Own checks of the targets that signoff does not measure, on OWN_DB. Each
+# prints PASS or FAIL with its figure, and fails when it cannot run.
+OWN_DIR := $(CURDIR)/build/own
+OWN_DB ?= $(BUILD)/final/final.odb
+SCAN_CHAINS ?= $(BUILD)/scan/chains.txt
+SIGNOFF_REPORT ?= build/signoff/drumlin_rast/report.json
+OWN_CHECKS := check-scan-shift check-reset-x check-slvt check-clocks check-ir
+
+check-scan-shift:
+	python3 flow/scan_shift.py --database $(OWN_DB) --chains $(SCAN_CHAINS) --work $(OWN_DIR)/scan_shift
+
+check-reset-x:
+	python3 flow/reset_xcheck.py --work $(OWN_DIR)/reset_xcheck
+
+check-slvt:
+	CHECK_DB=$(OWN_DB) openroad -no_init -no_splash -exit -threads 4 flow/check_slvt.tcl
+
+check-clocks:
+	python3 flow/check_clocks.py --database $(OWN_DB) --work $(OWN_DIR)/clocks
+
+check-ir:
+	python3 flow/check_ir.py --report $(SIGNOFF_REPORT)
+
+# Each own check on a broken input, where it must fail for the stated reason
+OWN_TESTS := $(OWN_DIR)/tests
+BREAK := env BREAK_CHAINS=$(SCAN_CHAINS) openroad -no_init -no_splash -exit -threads 4 flow/break_database.tcl
+OWN_CHECK_TESTS := $(addsuffix -test,$(OWN_CHECKS))
+
+define expect_failure
+	@if $(3) > $(OWN_TESTS)/$(1).log 2>&1; then \
+	  echo "FAIL $(1)-test: the check passed, see $(OWN_TESTS)/$(1).log"; exit 1; \
+	elif grep -q -E $(2) $(OWN_TESTS)/$(1).log; then \
+	  echo "PASS $(1)-test: failed as it must, $$(grep -m1 -E $(2) $(OWN_TESTS)/$(1).log)"; \
+	else \
+	  echo "FAIL $(1)-test: the check failed for another reason, $$(grep -m1 '^FAIL' $(OWN_TESTS)/$(1).log)"; exit 1; \
+	fi
+endef
+
+# Chain 5 skips one flop, so it is one shorter and its parity flips.
+check-scan-shift-test:
+	mkdir -p $(OWN_TESTS)
+	BREAK_FROM=$(OWN_DB) BREAK_FAULT=chain BREAK_TO=$(OWN_TESTS)/chain.odb $(BREAK) > $(OWN_TESTS)/chain.log 2>&1
+	$(call expect_failure,scan-shift,'^FAIL chain 5 ',python3 flow/scan_shift.py --database $(OWN_TESTS)/chain.odb --chains $(SCAN_CHAINS) --work $(OWN_TESTS)/scan_shift)
+
+# The core reset is never asserted.
+check-reset-x-test:
+	mkdir -p $(OWN_TESTS)
+	$(call expect_failure,reset-x,'^  unknown edge_ready',python3 flow/reset_xcheck.py --skip-core-reset --work $(OWN_TESTS)/reset_xcheck)
+
+# LVT cells swapped for SLVT until 30% are SLVT
+check-slvt-test:
+	mkdir -p $(OWN_TESTS)
+	BREAK_FROM=$(OWN_DB) BREAK_FAULT=slvt BREAK_TO=$(OWN_TESTS)/slvt.odb $(BREAK) > $(OWN_TESTS)/slvt.log 2>&1
+	$(call expect_failure,slvt,'^FAIL slvt_share: above 28%',env CHECK_DB=$(OWN_TESTS)/slvt.odb openroad -no_init -no_splash -exit -threads 4 flow/check_slvt.tcl)
+
+# A database before the tree, and one bank register behind four more buffers
+check-clocks-test:
+	mkdir -p $(OWN_TESTS)
+	$(call expect_failure,clocks-no-tree,'no clock buffer on any clock net',python3 flow/check_clocks.py --database $(BUILD)/scan/scan.odb --work $(OWN_TESTS)/clocks_no_tree)
+	BREAK_FROM=$(OWN_DB) BREAK_FAULT=skew BREAK_TO=$(OWN_TESTS)/skew.odb $(BREAK) > $(OWN_TESTS)/skew.log 2>&1
+	$(call expect_failure,clocks-skew,'g_bank\[1\] registers [0-9.]+ ps apart',python3 flow/check_clocks.py --database $(OWN_TESTS)/skew.odb --work $(OWN_TESTS)/clocks_skew)
+
+# Hand-written reports: one within 3% at 1.25 times the power, one not
+check-ir-test:
+	mkdir -p $(OWN_TESTS)
+	python3 flow/check_ir.py --report tests/cases/ir_report_pass.json
+	$(call expect_failure,ir,'^FAIL ir_margin: .* on VDD',python3 flow/check_ir.py --report tests/cases/ir_report_fail.json)
+
+check-own check-own-tests:
+	@passed=0; failed=0; \
+	for step in $(if $(filter check-own,$@),$(OWN_CHECKS),$(OWN_CHECK_TESTS)); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "$$step: FAIL"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: check-own check-own-tests $(OWN_CHECKS) $(OWN_CHECK_TESTS)

@@ -1,0 +1,32 @@
+# Pin placement
+# Edge records enter in the lower west edge between the queue pair and the
+# bank row, gray data leaves in the lower east edge, and ring, test, clock and
+# reset pins share the south edge east of the queue pair, clk at its middle.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set margin [expr {round(2 * [$block getDbUnitsPerMicron])}]
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [matched [get_ports $patterns]] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+proc span {low high} {
+  return "[ord::dbu_to_microns $low]-[ord::dbu_to_microns $high]"
+}
+
+set clock_x [expr {([$die xMin] + [$die xMax]) / 2}]
+place_pin -pin_name clk -layer M5 -location [list [ord::dbu_to_microns $clock_x] [ord::dbu_to_microns [$die yMin]]] \
+  -pin_size {0.048 0.192} -force_to_die_boundary
+
+set_io_pin_constraint -pin_names [port_names {edge_*}] \
+  -region left:[span [expr {$::queue_top + $margin}] [expr {$::bank_row_y - $margin}]]
+set_io_pin_constraint -pin_names [port_names {gray_*}] \
+  -region right:[span [expr {[$die yMin] + $margin}] [expr {$::bank_row_y - $margin}]]
+set_io_pin_constraint -pin_names [port_names {rst_n ring_* test_mode scan_*}] \
+  -region bottom:[span [expr {$::queue_right + $margin}] [expr {[$die xMax] - $margin}]]
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

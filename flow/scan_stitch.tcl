@@ -1,0 +1,290 @@
+# Scan chains stitched by location after placement
+source [file join $::env(FLOW_DIR) setup.tcl]
+set out [file join $::env(BUILD_DIR) scan]
+
+read_db [file join $::env(BUILD_DIR) place place.odb]
+read_sdc [file join $::env(FLOW_DIR) sdc func.sdc]
+set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_R]
+source $::env(SET_RC_TCL)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Chains of each clock domain, numbered from scan_in[0]
+set chain_plan {clk 7 ring_clk 1}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_buffer_or_inverter {inst} {
+  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
+  if {$cell eq ""} {
+    return 0
+  }
+  return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Clock domains
+# Each scan flop belongs to the clock port that reaches its CLK through
+# buffers, inverters and clock gates.
+set domain_of [dict create]
+dict for {clock count} $chain_plan {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_scan_flop $inst] && $pin eq "CLK"} {
+        dict set domain_of [$inst getName] $clock
+      } elseif {[string match ICG* [[$inst getMaster] getName]] && $pin eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[is_buffer_or_inverter $inst]} {
+        lappend nets [[output_iterm $inst] getNet]
+      }
+    }
+  }
+}
+
+set unclocked 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst] && ![dict exists $domain_of [$inst getName]]} {
+    puts "Error: [$inst getName] has no clock from [dict keys $chain_plan]"
+    incr unclocked
+  }
+}
+if {$unclocked} {
+  error "scan_stitch: $unclocked scan flop(s) outside the known clock domains"
+}
+
+# Synchronizers
+# A first stage takes its D, through buffers and inverters only, from a flop
+# of another domain. The flop it feeds in the same way is the second stage.
+proc data_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set source [$driver getInst]
+    if {![is_buffer_or_inverter $source]} {
+      return $source
+    }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+set first_stages {}
+dict for {name clock} $domain_of {
+  set source [data_source [$block findInst $name]]
+  if {$source eq "NULL"} {
+    continue
+  }
+  set source_name [$source getName]
+  if {[dict exists $domain_of $source_name] && [dict get $domain_of $source_name] ne $clock} {
+    lappend first_stages $name
+  }
+}
+set synchronizers $first_stages
+dict for {name clock} $domain_of {
+  set source [data_source [$block findInst $name]]
+  if {$source ne "NULL" && [$source getName] in $first_stages} {
+    lappend synchronizers $name
+  }
+}
+foreach name [lsort $synchronizers] {
+  puts "scan_stitch: synchronizer flop $name ([dict get $domain_of $name]) kept out of the chains"
+}
+
+# Synchronizer flops go back to plain flops. A chain through a first stage
+# would give it a second input beside the foreign signal, and one through a
+# second stage would make the first stage feed more than its successor, so
+# neither stage may carry a scan connection.
+foreach name $synchronizers {
+  set inst [$block findInst $name]
+  regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt
+  set plain [$db findMaster DFFHQNx${drive}_ASAP7_75t_$vt]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set data [[$inst findITerm D] getNet]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm QN] getNet]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $plain $name]
+  $flop setOrient $orient
+  $flop setLocation {*}$location
+  $flop setPlacementStatus PLACED
+  [$flop findITerm D] connect $data
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm QN] connect $output
+  dict unset domain_of $name
+}
+
+# Chain order
+# Flops of a domain are ordered along a serpentine of horizontal stripes and
+# cut into equal parts. The stripe height balances the turns against the
+# hops along a stripe, for about three hops per stripe height.
+proc serpentine {names} {
+  set block [ord::get_db_block]
+  set points {}
+  set x_min Inf
+  set y_min Inf
+  set x_max -Inf
+  set y_max -Inf
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend points [list $name $x $y]
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set area [expr {double($x_max - $x_min + 1) * ($y_max - $y_min + 1)}]
+  set stripe [expr {max(1, round(sqrt(3.0 * $area / [llength $names])))}]
+  set keyed {}
+  foreach point $points {
+    lassign $point name x y
+    set band [expr {($y - $y_min) / $stripe}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $name]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc port_point {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {name point} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
+}
+
+set chains {}
+set index 0
+dict for {clock count} $chain_plan {
+  set names [dict keys [dict filter $domain_of value $clock]]
+  set order [serpentine $names]
+  set total [llength $order]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last [expr {($part + 1) * $total / $count - 1}]
+    set chain [lrange $order $first $last]
+    # Each chain starts at the end nearer its scan_in pin.
+    set start [port_point "scan_in\[$index\]"]
+    if {[distance [lindex $chain end] $start] < [distance [lindex $chain 0] $start]} {
+      set chain [lreverse $chain]
+    }
+    lappend chains [list $index $clock $chain]
+    incr index
+  }
+}
+
+# Stitching
+# SI of each flop takes the QN of the one before, so each hop inverts.
+# scan_in gets an input buffer, and each scan_out buffer is moved from the
+# tie cell to the last QN.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set scan_enable [$block findNet scan_en]
+foreach entry $chains {
+  lassign $entry index clock chain
+  set in_port "scan_in\[$index\]"
+  set out_port "scan_out\[$index\]"
+
+  set in_net [[$block findBTerm $in_port] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  lassign [port_point $in_port] x y
+  $buffer setLocation $x [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm Y] connect $previous
+
+  foreach name $chain {
+    set inst [$block findInst $name]
+    set scan_in [$inst findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $previous
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      error "scan_stitch: $name/SE is not on scan_en"
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  set out_driver [driver_iterm [[$block findBTerm $out_port] getNet]]
+  if {$out_driver eq "NULL" || ![is_buffer_or_inverter [$out_driver getInst]]} {
+    error "scan_stitch: $out_port has no output buffer"
+  }
+  set out_buffer_input [[$out_driver getInst] findITerm A]
+  set tie_net [$out_buffer_input getNet]
+  $out_buffer_input disconnect
+  $out_buffer_input connect $previous
+  if {[llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  puts [format "scan_stitch: chain %d on %s, %d flops, %s to %s" $index $clock [llength $chain] $in_port $out_port]
+}
+
+# Chain list for the shift simulation
+set file [open [file join $out chains.txt] w]
+puts $file "# Generated by flow/scan_stitch.tcl from the placed database; do not edit."
+puts $file "# One flop per line in shift order: chain, position, clock and instance, named as"
+puts $file "# in the netlist without escapes. A flop holds the scan_in bit inverted once per"
+puts $file "# position (SDFH has only QN), and scan_out is the last flop's QN, so a chain of"
+puts $file "# odd length delivers its scan_in bit inverted."
+foreach entry $chains {
+  lassign $entry index clock chain
+  set position 0
+  foreach name $chain {
+    puts $file "$index $position $clock [string map {\\ {}} $name]"
+    incr position
+  }
+}
+close $file
+
+# Port buffers and long chain wires
+# scan_en is under case analysis, so the repair would skip its fanout tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db [file join $out scan.odb]
+report_design_area
