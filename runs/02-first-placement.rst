@@ -2,7 +2,8 @@ First placement
 ===============
 
 The first placed database came from the four-lane RTL, before the lane count
-was set. The flow ran ``make synth floorplan place`` with timing-driven global
+was set and from an earlier RTL snapshot than the trial synthesis. The flow
+ran ``make synth floorplan place`` with timing-driven global
 placement at a density of 0.60, ``repair_design``, detailed placement and
 mirroring, and reported timing at SS with ideal clocks, the 5% derates (10%
 on the macros) and 30 ps of setup uncertainty.
@@ -48,6 +49,10 @@ Both runs placed within the outline derived from 56% utilization, but the
 outline was 1.48:1, because the core height was rounded up to the macro grid
 and the width was not recomputed. The floorplan now chooses the core height
 on that grid and derives the width so that the die is exactly 1.5:1.
+
+A third run, at three lanes with the 1.5:1 die (264.60 x 174.96 um core,
+55.7% utilization, commit afe5a0a), gave +25.1 ps of setup slack and no
+failing endpoint.
 
 Not checked in these runs: clock tree, routing and the fast corner; timing
 here has no wire parasitics beyond the placement estimate.

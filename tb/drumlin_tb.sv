@@ -895,8 +895,9 @@ module drumlin_tb;
 
   // Configuration switch. A tile is sent only after the previous tile's output has
   // started, so its set is free and it starts within a few cycles of its first record.
-  // It must use the old configuration when that record came 64 cycles before the
-  // update edge, and the new one when it came 4 ring periods and 10 cycles after.
+  // It must use the old configuration when that record came 64 cycles or more before
+  // the update edge, and the new one when it came more than 4 ring periods and 16
+  // cycles after. The offset 57 lands just past that bound.
   longint cfg_update_at [MAX_UPDATES];
 
   task automatic run_config();
@@ -904,12 +905,12 @@ module drumlin_tb;
     int offsets [13];
     longint switch_margin;
     int low;
-    offsets = '{-12, -3, 1, 4, 6, 8, 10, 12, 14, 18, 40, 300, 900};
+    offsets = '{-12, -3, 1, 4, 6, 8, 10, 12, 14, 18, 40, 57, 900};
     load_case("config");
     gray_mode = 0;
     gap_mode = 0;
     updates = n_configs - 1;
-    switch_margin = cycles_of_ns(4 * RING_PERIOD_NS) + 10;
+    switch_margin = cycles_of_ns(4 * RING_PERIOD_NS) + 16;
     start_up();
     ring_load(cfg_mem[1], 1'b0);
     send_tiles(0, 0);
@@ -965,7 +966,7 @@ module drumlin_tb;
       for (int u = 0; u < updates; u++) begin
         bit old_needed;
         bit new_needed;
-        old_needed = first_acc[t] + 64 < cfg_update_at[u];
+        old_needed = first_acc[t] + 64 <= cfg_update_at[u];
         new_needed = first_acc[t] > cfg_update_at[u] + switch_margin && t > 0 && first_out[t - 1] < first_acc[t];
         for (int e = 0; e < n_configs; e++) begin
           if (old_needed && e > u) begin
@@ -1232,6 +1233,8 @@ module drumlin_tb;
   endtask
 
   // Memory BIST
+  longint bist_ready_delay;
+
   task automatic bist_idle_check();
     longint start;
     longint low_start;
@@ -1262,6 +1265,7 @@ module drumlin_tb;
         finish_run();
       end
     end
+    bist_ready_delay = low_start - start;
     $display("BIST: edge_ready low from cycle %0d (%0d after the update edge) for %0d cycles",
              low_start, low_start - start, low_end - low_start);
     if (low_start - start > cycles_of_ns(4 * RING_PERIOD_NS) + 8) begin
@@ -1399,6 +1403,54 @@ module drumlin_tb;
     end
   endtask
 
+  // A one-record tile transferred at about the edge where the core takes BIST_START.
+  // The tile is closed, so BIST must wait for it. For a cycle or two the record is
+  // held only in the queue macro, and BIST must not start then, or the tile is
+  // rasterized and swept while the macros are under test.
+  int beside_hits;
+
+  task automatic bist_beside_record(input int t, input int offset);
+    longint rise;
+    longint accepted;
+    logic [RING_BITS-1:0] next;
+    core_reset_assert(0.5);
+    flush_expected();
+    repeat (3) @(posedge clk);
+    core_reset_release();
+    wait_edge_ready(2000, "one-record BIST attempt reset", rise);
+    check_ready_steady(100, "after the reload of a one-record BIST attempt");
+    update_cycle = 0;
+    fork
+      begin
+        repeat (5) @(negedge ring_clk);
+        ring_pulse_update();
+      end
+      begin
+        wait (update_cycle != 0);
+        send_record_at(t, 0, update_cycle + bist_ready_delay + offset);
+      end
+    join
+    accepted = first_acc[t] - update_cycle;
+    // edge_ready is low from the cycle after the start edge
+    if (accepted >= bist_ready_delay - 3 && accepted <= bist_ready_delay - 1) begin
+      beside_hits++;
+    end
+    wait_drained(40000, "one-record BIST attempt");
+    wait_edge_ready(40000, "one-record BIST attempt", rise);
+    ring_idle(10);
+    next = ring_default();
+    next[RING_BIST_START] = 1'b1;
+    ring_read_status(next, 1'b1);
+    $display("BIST start beside a one-record tile: record taken %0d cycles after the update edge (edge_ready of an idle BIST low after %0d), read done %0b refused %0b",
+             accepted, bist_ready_delay, rd_bist_done, rd_bist_refused);
+    if (rd_bist_done !== 1'b1 || rd_bist_refused !== 1'b0 || rd_bist_fail !== 10'd0) begin
+      fail($sformatf("one-record tile %0d at BIST start: done %0b refused %0b fail %03h", t, rd_bist_done, rd_bist_refused, rd_bist_fail));
+    end
+    if (rd_tile_count !== 16'(tiles_since_reset)) begin
+      fail($sformatf("one-record tile %0d at BIST start: TILE_COUNT %0d, expected %0d", t, rd_tile_count, tiles_since_reset));
+    end
+  endtask
+
   task automatic run_bist();
     int offsets [10];
     offsets = '{-40, -4, 0, 4, 60, -30, -3, 1, 5, 60};
@@ -1415,6 +1467,13 @@ module drumlin_tb;
     wait_drained(20000, "after BIST");
     for (int j = 0; j < 10; j++) begin
       bist_attempt(j, j < 5, offsets[j]);
+    end
+    beside_hits = 0;
+    for (int j = 0; j < 6; j++) begin
+      bist_beside_record(first_tile_of_tag(4) + j, j - 5);
+    end
+    if (beside_hits == 0) begin
+      fail("no one-record tile was taken within two cycles before the BIST start");
     end
     check_status("BIST end");
   endtask

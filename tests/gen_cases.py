@@ -474,6 +474,12 @@ def case_bist():
     for attempt in range(10):
         case.tile(rectangle_tile(rng, 2 * attempt), 3)
         case.tile(rectangle_tile(rng, 2 * attempt + 1), 3)
+    # tag 4: one-edge tiles that reach the edge queue at the BIST start. An empty tile
+    # would not do, because a tile swept while BIST runs can still read level 0 everywhere.
+    for attempt in range(6):
+        x0 = (9 + 7 * attempt) * PX + 100
+        record = model.make_record(x0, 3 * PX + 40, x0 + 2 * PX + 100, 50 * PX + 90, 2500, tile_end=1)
+        case.tile([record], 4)
     return case
 
 

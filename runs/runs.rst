@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with the 5% derates
+(10% on the macros) and 30 ps setup uncertainty; hold is at SS with ideal
+clocks until the clock tree exists. Area is the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial synthesis, four lanes
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 13,307 of cells
+     - 01-trial-synthesis
+   * - trial synthesis, three lanes
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 12,076 of cells
+     - 01-trial-synthesis
+   * - first placement, four lanes
+     - detailed placement
+     - -17.8
+     - -44.8
+     - +22.7
+     - not run
+     - not run
+     - 49,292
+     - 02-first-placement
+   * - placement, three lanes, 1.48:1 die
+     - detailed placement
+     - +4.8
+     - 0
+     - +23.2
+     - not run
+     - not run
+     - 46,550
+     - 02-first-placement
+   * - placement, three lanes, 1.5:1 die (afe5a0a)
+     - detailed placement
+     - +25.1
+     - 0
+     - +23.0
+     - not run
+     - not run
+     - 46,295
+     - 02-first-placement
