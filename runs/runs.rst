@@ -62,3 +62,12 @@ clocks until the clock tree exists. Area is the core area.
      - not run
      - 46,295
      - 02-first-placement
+   * - mutant check, three lanes
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 03-mutants
