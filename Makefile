@@ -70,7 +70,7 @@ $(BUILD)/route/grt.odb: $(BUILD)/cts/cts.odb $(addprefix $(FLOW_DIR)/,global_rou
 $(BUILD)/route/route.odb: $(BUILD)/route/grt.odb $(FLOW_DIR)/route.tcl
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/route/route.log; exit $${PIPESTATUS[0]}
 
-final: $(BUILD)/final/final.gds
+final: $(BUILD)/final/final.gds $(BUILD)/final/timing.rpt
 
 # GDS from the DEF with the platform's layer map; the technology file names
 # its LEFs relative to the DEF's folder, so it is written there.
@@ -84,6 +84,10 @@ $(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(addprefix $(FLOW_DIR)/,fina
 	mkdir -p $(BUILD)/final
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/final/final.log; exit $${PIPESTATUS[0]}
 	klayout -b -r $(FLOW_DIR)/picture.py -rd boxes=$(BUILD)/final/boxes.txt -rd image=$(BUILD)/final.png
+
+# Extracted timing at both corners and the flow's own drop analysis
+$(BUILD)/final/timing.rpt: $(BUILD)/final/final.odb $(FLOW_DIR)/final_report.tcl $(CORNER_SCRIPTS)
+	$(OPENROAD) $(FLOW_DIR)/final_report.tcl 2>&1 | tee $(BUILD)/final/final_report.log; exit $${PIPESTATUS[0]}
 
 $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -154,7 +158,7 @@ ci-model:
 	python3 model/test_model.py
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
 
 ci-flow:
 	$(MAKE) --no-print-directory place check-tests
@@ -179,7 +183,7 @@ check-scan-shift:
 	python3 flow/scan_shift.py --database $(OWN_DB) --chains $(SCAN_CHAINS) --work $(OWN_DIR)/scan_shift
 
 check-reset-x:
-	python3 flow/reset_xcheck.py --work $(OWN_DIR)/reset_xcheck
+	python3 flow/reset_xcheck.py --netlist $(BUILD)/synth/1_2_yosys.v --work $(OWN_DIR)/xcheck/run
 
 check-slvt:
 	CHECK_DB=$(OWN_DB) openroad -no_init -no_splash -exit -threads 4 flow/check_slvt.tcl
@@ -214,7 +218,7 @@ check-scan-shift-test:
 # The core reset is never asserted.
 check-reset-x-test:
 	mkdir -p $(OWN_TESTS)
-	$(call expect_failure,reset-x,'^  unknown edge_ready',python3 flow/reset_xcheck.py --skip-core-reset --work $(OWN_TESTS)/reset_xcheck)
+	$(call expect_failure,reset-x,'^  unknown edge_ready',python3 flow/reset_xcheck.py --netlist $(BUILD)/synth/1_2_yosys.v --skip-core-reset --work $(OWN_DIR)/xcheck/skip_reset)
 
 # LVT cells swapped for SLVT until 30% are SLVT
 check-slvt-test:

@@ -1,16 +1,15 @@
 #!/usr/bin/env python3
-"""Four-state simulation of the RTL in Icarus: no control output is unknown after reset."""
+"""Four-state simulation of the synthesized netlist in Icarus: no control output is unknown after reset."""
 
 import argparse
-import json
 import os
 import pathlib
 import re
 import subprocess
 import sys
+import time
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
-CLOCK_GATE_CELL = "ICGx2_ASAP7_75t_L"
 
 
 class CannotRun(Exception):
@@ -26,50 +25,39 @@ def run(command, log, timeout):
     return result.returncode
 
 
-def compile_errors(log):
-    """The first error, and the count of errors in each file."""
-    lines = [line for line in pathlib.Path(log).read_text().splitlines() if re.search(r": error:|syntax error", line)]
-    if not lines:
-        return "no error line, see " + str(log)
-    files = {}
-    for line in lines:
-        name = pathlib.Path(line.split(":")[0]).name
-        files[name] = files.get(name, 0) + 1
-    counts = ", ".join(f"{name} {count}" for name, count in files.items())
-    return f"{lines[0].replace(str(REPOSITORY) + '/', '')} ({len(lines)} errors: {counts})"
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--work", default=str(REPOSITORY / "build/own/reset_xcheck"))
+    parser.add_argument("--netlist", default=str(REPOSITORY / "build/flow/synth/1_2_yosys.v"))
+    parser.add_argument("--work", default=str(REPOSITORY / "build/own/xcheck/run"))
     parser.add_argument("--skip-core-reset", action="store_true", help="leave rst_n high from the start, for the failure test")
-    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    start = time.monotonic()
 
     try:
-        design = json.loads((REPOSITORY / "design.json").read_text())
-        sources = [str(REPOSITORY / name) for name in design["files"]]
-        includes = [f"-I{REPOSITORY / name}" for name in design.get("inc") or []]
-        defines = [f"-D{name}" for name in design.get("defines") or []]
+        netlist = pathlib.Path(args.netlist)
+        if not netlist.exists():
+            raise CannotRun(f"no netlist at {netlist}, make synth writes it")
+        newer = [path.name for path in (REPOSITORY / "rtl").glob("*.sv") if path.stat().st_mtime > netlist.stat().st_mtime]
 
-        # Clock gate cell over the kit's model
+        # Cell models
         models = work / "cells.v"
         if run([sys.executable, str(REPOSITORY / "flow/cell_models.py"), "--flow-home", os.environ.get("FLOW_HOME", ""),
-                "--cell", CLOCK_GATE_CELL, "--output", str(models)], work / "cells.log", 120):
-            raise CannotRun(f"no model for {CLOCK_GATE_CELL}, see {work / 'cells.log'}")
+                "--netlist", str(netlist), "--output", str(models)], work / "cells.log", 120):
+            raise CannotRun(f"no models for the cells of the netlist, see {work / 'cells.log'}")
         kit_files = (work / "cells.v.files").read_text().split()
         macro_models = sorted(str(path) for path in (REPOSITORY / "tb/models").glob("*.v"))
 
         binary = work / "reset_xcheck.vvp"
         binary.unlink(missing_ok=True)
         compile_log = work / "compile.log"
-        status = run(["iverilog", "-g2012", "-o", str(binary), "-s", "reset_xcheck_tb", *includes, *defines,
-                      str(REPOSITORY / "tb/reset_xcheck_tb.sv"), *sources, str(models), *kit_files, *macro_models],
-                     compile_log, 600)
+        status = run(["iverilog", "-g2012", "-o", str(binary), "-s", "reset_xcheck_tb", str(REPOSITORY / "tb/reset_xcheck_tb.sv"),
+                      str(netlist), str(models), *kit_files, *macro_models], compile_log, 600)
         if status or not binary.exists():
-            raise CannotRun(f"iverilog cannot compile the RTL: {compile_errors(compile_log)}")
+            errors = [line for line in compile_log.read_text().splitlines() if re.search(r"error", line, re.I)]
+            raise CannotRun(f"iverilog cannot compile the netlist: {errors[0] if errors else 'see ' + str(compile_log)}")
 
         simulation_log = work / "simulation.log"
         plusargs = ["+skip_core_reset"] if args.skip_core_reset else []
@@ -78,13 +66,15 @@ def main():
         verdict = re.search(r"^XCHECK (PASS|FAIL) (.*)$", text, re.M)
         if status or not verdict:
             raise CannotRun(f"the simulation gave no verdict (exit {status}), see {simulation_log}")
-    except (CannotRun, OSError, KeyError, ValueError) as error:
+    except (CannotRun, OSError) as error:
         print(f"FAIL reset_xcheck: {error}")
         return 1
 
-    for line in re.findall(r"^XCHECK unknown (.*)$", text, re.M):
-        print(f"  unknown {line}")
-    print(f"{verdict.group(1)} reset_xcheck: {verdict.group(2)}")
+    for line in re.findall(r"^XCHECK (unknown|idle) (.*)$", text, re.M):
+        print(f"  {line[0]} {line[1]}")
+    if newer:
+        print(f"  stale netlist, older than {', '.join(sorted(newer))}")
+    print(f"{verdict.group(1)} reset_xcheck: {verdict.group(2)}, {time.monotonic() - start:.0f} s")
     return 0 if verdict.group(1) == "PASS" else 1
 
 

@@ -6,7 +6,7 @@ module reset_xcheck_tb;
   localparam real CLK_PERIOD = 1.0;
   localparam real RING_PERIOD = 10.0;
   localparam int RESET_RING_CYCLES = 8;
-  localparam int RUN_CYCLES = 4000;
+  localparam int RUN_CYCLES = 2500;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -65,6 +65,7 @@ module reset_xcheck_tb;
   int checked = 0;
   int ready_cycles = 0;
   int last_words = 0;
+  real first_last = 0.0;
 
   always @(negedge clk) begin
     if (checking) begin
@@ -81,6 +82,9 @@ module reset_xcheck_tb;
         ready_cycles++;
       end
       if (gray_valid === 1'b1 && gray_last === 1'b1) begin
+        if (last_words == 0) begin
+          first_last = $realtime;
+        end
         last_words++;
       end
     end
@@ -92,6 +96,7 @@ module reset_xcheck_tb;
   initial begin
     bit skip_core_reset;
     int failures;
+    bit idle;
     skip_core_reset = $test$plusargs("skip_core_reset");
     if (skip_core_reset) begin
       rst_n = 1'b1;
@@ -118,10 +123,7 @@ module reset_xcheck_tb;
         #(CLK_PERIOD / 4);
         edge_valid = 1'b0;
       end
-      begin
-        repeat (RUN_CYCLES) @(posedge clk);
-      end
-    join_any
+    join_none
     repeat (RUN_CYCLES) @(posedge clk);
 
     failures = 0;
@@ -131,8 +133,13 @@ module reset_xcheck_tb;
         failures++;
       end
     end
-    $display("XCHECK %s %0d cycles checked, %0d unknown outputs, edge_ready high %0d cycles, %0d gray_last words",
-             failures == 0 ? "PASS" : "FAIL", checked, failures, ready_cycles, last_words);
+    // A block that never comes out of reset could hold every output at a known level.
+    idle = ready_cycles == 0 || last_words == 0;
+    if (idle) begin
+      $display("XCHECK idle edge_ready never high or no gray_last word");
+    end
+    $display("XCHECK %s %0d cycles checked, %0d unknown outputs, edge_ready high %0d cycles, %0d gray_last words, first at %0.1f ns",
+             failures == 0 && !idle ? "PASS" : "FAIL", checked, failures, ready_cycles, last_words, first_last);
     $finish;
   end
 

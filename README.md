@@ -68,7 +68,7 @@ bash .ci/run
 ```
 
 This runs `make ci`: the model's self-tests, `signoff run
-signoff/drumlin_rast.toml --only lock,design,bench,mutants`, the flow through
+signoff/drumlin_rast.toml --only lock,design,bench,mutants,coverage`, the flow through
 placement with its own failure checks, `signoff run --early` on the placed
 database, and the floorplan and scan target checks with their failure tests.
 It took 35 minutes with 8 threads on a machine shared with other runs (commit 52b574c).
