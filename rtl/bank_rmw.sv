@@ -199,11 +199,13 @@ module bank_rmw (
 
   // A set owned by the sweep never takes an update, and the sweep and the
   // updates never share a macro.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst && phase && req_valid) begin
       assert (!sweep_owns[req_set]);
       assert (!(sw_valid && (sw_set == req_set)));
     end
   end
+`endif
 
 endmodule

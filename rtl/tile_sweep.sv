@@ -218,10 +218,12 @@ module tile_sweep (
   assign sweep_idle = !busy && (pending == 2'b00) && !px_valid;
 
   // A tile never starts on a set that is not free.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst && tile_start) begin
       assert (set_free[tile_set]);
     end
   end
+`endif
 
 endmodule

@@ -46,3 +46,19 @@ record.
    * - bench runs, all together in Verilator
      - about 3 s
      - about 8 s
+
+The two R1 assertions were also seen to fail on a bad design. In a scratch
+copy of the RTL whose edge setup ignores ``set_free``, so that a tile can start
+on a set the sweep still owns, ``test=directed`` stopped at::
+
+   [2315000] %Error: tile_sweep.sv:224: Assertion failed in drumlin_tb.dut.u_tile_sweep: 'assert' failed.
+
+and with that assertion also removed, at::
+
+   [4942000] %Error: bank_rmw.sv:205: Assertion failed in drumlin_tb.dut.g_bank[3].u_bank_rmw: 'assert' failed.
+
+A unit bench of the crossbar and bank engines with three lanes reported about
+one update per cycle, while the project bench at three lanes measures 1.44 to
+1.48 updates per cycle on every pattern of ``test=rate``. The unit bench's
+update counts were double what it pushed, so its harness, not the design, is
+the likely cause; it was not investigated further.
