@@ -116,8 +116,9 @@ bench runs are named by their plusargs (``test=directed`` and so on).
      - moderate
      - One hold cell per macro input is budgeted in the bank and queue
        channels.
-     - clock tree and hold repair at FF, with the cell count per channel
-       region (not run yet)
+     - clock tree and hold repair at FF, with the hold cell count per
+       channel region (run record *First pass after placement*: 28 to 35
+       in each bank channel, 70 in the queue channel)
    * - R13
      - Edge A ends inside pixel (5, 5) and edge B of the same figure starts
        there in the same lane, so that lane's queue holds two updates of one

@@ -445,8 +445,8 @@ and acknowledge handshake. The core takes a transfer within 4 ``ring_clk``
 periods of the update edge, unless the previous transfer is still in its
 handshake, in which case the new one follows it. A transfer that is cut by a
 reset of either domain is applied whole or not at all. ``BIST_START`` acts
-once: the ring clears it in the holding registers when the transfer that
-carries it has been taken.
+once: the ring clears it in the holding registers as soon as it launches the
+transfer that carries it, so a later reload does not start BIST again.
 
 The core holds a transfer as pending, and a later transfer replaces a pending
 one. Nothing changes for a tile that has started. A tile starts when its

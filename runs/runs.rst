@@ -71,3 +71,21 @@ clocks until the clock tree exists. Area is the core area.
      -
      -
      - 03-mutants
+   * - clock tree, three lanes
+     - clock tree and hold repair
+     - +6.0
+     - 0
+     - +2.6 at FF
+     - not run
+     - not run
+     - 46,295
+     - 04-back-end-first-pass
+   * - global route, three lanes
+     - global route and repair
+     - +5.0
+     - 0
+     - +3.9 at FF
+     - 0
+     - not run
+     - 46,295
+     - 04-back-end-first-pass
