@@ -52,3 +52,7 @@ the register tree beside their bank engine, made most of them unnecessary.
 The first detailed routing iteration ended with 16,848 violations, which the
 later iterations are meant to remove. These figures come from the flow's own
 reports with estimated or global-route parasitics, not from sign-off.
+
+The SLVT share after the clock tree was 5.04% of the standard cells (4,916 of
+97,630), by ``make check-slvt OWN_DB=build/flow/cts/cts.odb``, against 10.8% in
+the synthesized netlist.

@@ -21,22 +21,23 @@ magenta frames are the soft blockages at the channel mouths.
 
 ## Status
 
-The RTL, the testbench and the flow through placement are done. Clock tree,
-routing, GDS and the full sign-off are not done yet, so **the block is not
-signed off**. Figures below come from commit `afe5a0a` unless a row says
-otherwise.
+The RTL, the testbench and the flow through placement are done and run in CI.
+Scan stitching, the clock tree and global routing have run once; detailed
+routing, the GDS and the full sign-off have not finished, so **the block is
+not signed off**. Figures come from commit `afe5a0a` (placement) and from the
+run records named in a row.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | placed WNS +25.1 ps, TNS 0 ps (ideal clocks) | `make place` | open: no clock tree or routing yet |
-| Hold at FF | 10 ps uncertainty | not run | | open |
-| Edge input delay | 400 ps | in the SDC, timed at placement | `make place` | open until sign-off |
-| Gray output delay | 550 ps | in the SDC, timed at placement | `make place` | open until sign-off |
-| Ring delays | 4.0 ns | in the SDC | `make place` | open until sign-off |
-| Utilization | 56% | 55.7% (floorplan), outline 268.92 x 179.28 um | `make floorplan`, `make check-targets` | open: fixed at RTL freeze |
-| SLVT share | at most 28% of cells | 10.8% at synthesis | `make synth` | open until the routed netlist |
+| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | WNS +25.1 ps placed (ideal clocks); +5.0 ps after the clock tree and global route | `make place`; runs/04-back-end-first-pass.rst | open until sign-off on extracted parasitics |
+| Hold at FF | 10 ps uncertainty | +3.9 ps after global route, 3,555 hold cells | runs/04-back-end-first-pass.rst | open until sign-off |
+| Edge input delay | 400 ps | in the SDC, timed in the flow | `make place` | open until sign-off |
+| Gray output delay | 550 ps | in the SDC, timed in the flow | `make place` | open until sign-off |
+| Ring delays | 4.0 ns | in the SDC, timed in the flow | `make place` | open until sign-off |
+| Utilization | 56% | 55.7% at the floorplan, die 268.92 x 179.28 um (1.5:1) | `make floorplan`, `make check-targets` | met; fixed at RTL freeze |
+| SLVT share | at most 28% of cells | 10.8% at synthesis, 5.0% after the clock tree | `make synth`, `make check-slvt` | open until the routed netlist |
 | Static IR drop | 3% per rail at 1.25 x peak power | not run | | open |
-| Scan shift | closed at 100 MHz | chains not stitched in CI yet | | open |
+| Scan shift | closed at 100 MHz | eight chains shift correctly in simulation; shift timing not run | `make check-scan-shift` | open |
 | Update throughput | 90% of LANES/2 | 1.494 updates per cycle with 3 lanes (99.6%) | `signoff --only bench` | met on RTL |
 | Sweep | 1,024 cycles a tile | 1,024 cycles | `signoff --only bench` | met on RTL |
 | Cells | about 50,000 planned | 92,460 synthesized, 89,364 placed | `make synth`, `make place` | planned size corrected, see runs/01-trial-synthesis.rst |
@@ -73,11 +74,20 @@ placement with its own failure checks, `signoff run --early` on the placed
 database, and the floorplan and scan target checks with their failure tests.
 It took 35 minutes with 8 threads on a machine shared with other runs (commit 52b574c).
 
-Other targets: `make synth`, `make floorplan`, `make place` (results under
-`build/flow/`), and `make check-targets`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make scan`,
+`make cts`, `make route`, `make final` (results under `build/flow/`), and the
+project's own checks of targets that `signoff` does not measure:
+`make check-targets` (outline, macros, keep-outs, pin sides, scan flops,
+layers), `make check-chains`, `make check-scan-shift`, `make check-reset-x`
+(four-state simulation in Icarus of the synthesized netlist, because Icarus 13
+cannot compile the RTL's part-selects of loop-indexed packed arrays),
+`make check-slvt`, `make check-clocks` and `make check-ir`; each has a
+`-test` target that shows it failing on a broken input.
 
 ## Open items
 
-- Clock tree, routing, GDS and the whole sign-off in both modes.
+- Detailed routing, the GDS and the whole sign-off in both modes; RTL freeze.
+- The surviving mutants 0 and 106 of the mutant check write a lane register in
+  every cycle; they were shown to change no output (runs/03-mutants.rst).
 - The synthesized design is about 92,000 cells against the planned 50,000;
   the plan's size estimate was corrected rather than the design cut.
