@@ -67,7 +67,7 @@ $(BUILD)/route/grt.odb: $(BUILD)/cts/cts.odb $(addprefix $(FLOW_DIR)/,global_rou
 	mkdir -p $(BUILD)/route
 	$(OPENROAD) $(FLOW_DIR)/global_route.tcl 2>&1 | tee $(BUILD)/route/grt.log; exit $${PIPESTATUS[0]}
 
-$(BUILD)/route/route.odb: $(BUILD)/route/grt.odb $(FLOW_DIR)/route.tcl
+$(BUILD)/route/route.odb: $(BUILD)/route/grt.odb $(addprefix $(FLOW_DIR)/,route.tcl setup_corners.tcl)
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/route/route.log; exit $${PIPESTATUS[0]}
 
 final: $(BUILD)/final/final.gds $(BUILD)/final/timing.rpt
@@ -101,10 +101,14 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 check-chain-list: $(BUILD)/scan/scan.odb
 	$(OPENROAD) $(FLOW_DIR)/chain_list_tests.tcl 2>&1 | tee $(BUILD)/scan/chain_list_tests.log | grep -E '^(check_chain_list|PASS|FAIL)'; exit $${PIPESTATUS[0]}
 
-# Sign-off on a fresh build of every stage
+# Sign-off on a fresh build of every stage, then the project's own checks
 signoff:
 	$(MAKE) final
-	signoff run signoff/drumlin_rast.toml -j $(NUM_CORES)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD)/final/final.odb SCAN_DB=$(BUILD)/final/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
 
 # Feed points for the sign-off configuration's power sources
 bumps: $(BUILD)/floorplan/floorplan.odb

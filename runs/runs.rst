@@ -89,3 +89,12 @@ clocks until the clock tree exists. Area is the core area.
      - not run
      - 46,295
      - 04-back-end-first-pass
+   * - first routed database, three lanes
+     - detailed route (4 iterations), sign-off timing and layout
+     - +95 (signoff, func, SS)
+     - 0
+     - -0.28 at FF
+     - 0
+     - 50 router violations
+     - 46,295
+     - 05-first-routed-signoff
