@@ -22,22 +22,23 @@ magenta frames are the soft blockages at the channel mouths.
 ## Status
 
 The RTL, the testbench and the flow through placement are done and run in CI.
-Scan stitching, the clock tree and global routing have run once; detailed
-routing, the GDS and the full sign-off have not finished, so **the block is
-not signed off**. Figures come from commit `afe5a0a` (placement) and from the
-run records named in a row.
+The flow has run once to a routed database and GDS, with 50 router violations
+left, and sign-off has judged its timing and layout groups; DRC, LVS, the
+logic checks and gate simulation have not run, so **the block is not signed
+off**. Figures come from commit `afe5a0a` (placement) and from the run records
+named in a row.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | WNS +25.1 ps placed (ideal clocks); +5.0 ps after the clock tree and global route | `make place`; runs/04-back-end-first-pass.rst | open until sign-off on extracted parasitics |
-| Hold at FF | 10 ps uncertainty | +3.9 ps after global route, 3,555 hold cells | runs/04-back-end-first-pass.rst | open until sign-off |
-| Edge input delay | 400 ps | in the SDC, timed in the flow | `make place` | open until sign-off |
-| Gray output delay | 550 ps | in the SDC, timed in the flow | `make place` | open until sign-off |
-| Ring delays | 4.0 ns | in the SDC, timed in the flow | `make place` | open until sign-off |
+| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | func mode: +95 ps at SS in sign-off on the first routed database; placed +25.1 ps with ideal clocks | runs/05-first-routed-signoff.rst; `make place` | open: routing not clean |
+| Hold at FF | 10 ps uncertainty | -0.28 ps on 2 scan hops in sign-off, 3,555 hold cells | runs/05-first-routed-signoff.rst | open |
+| Edge input delay | 400 ps | in the SDC (sign-off's sdc check passed); no port path fails in func mode on the first routed database | runs/05-first-routed-signoff.rst | met there; open until sign-off passes |
+| Gray output delay | 550 ps | in the SDC (sign-off's sdc check passed); no port path fails in func mode on the first routed database | runs/05-first-routed-signoff.rst | met there; open until sign-off passes |
+| Ring delays | 4.0 ns | in the SDC (sign-off's sdc check passed); no port path fails in func mode on the first routed database | runs/05-first-routed-signoff.rst | met there; open until sign-off passes |
 | Utilization | 56% | 55.7% at the floorplan, die 268.92 x 179.28 um (1.5:1) | `make floorplan`, `make check-targets` | met; fixed at RTL freeze |
 | SLVT share | at most 28% of cells | 10.8% at synthesis, 5.0% after the clock tree | `make synth`, `make check-slvt` | open until the routed netlist |
-| Static IR drop | 3% per rail at 1.25 x peak power | not run | | open |
-| Scan shift | closed at 100 MHz | eight chains shift correctly in simulation; shift timing not run | `make check-scan-shift` | open |
+| Static IR drop | 3% per rail at 1.25 x peak power | not judged: the workload failed on the final netlist (all-zero gray words) | runs/05-first-routed-signoff.rst | open |
+| Scan shift | closed at 100 MHz | eight chains shift correctly in simulation; shift setup -3.5 ns on the ring chain's scan ports, whose SDC budget is against `clk` | `make check-scan-shift`; runs/05-first-routed-signoff.rst | open |
 | Update throughput | 90% of LANES/2 | 1.494 updates per cycle with 3 lanes (99.6%) | `signoff --only bench` | met on RTL |
 | Sweep | 1,024 cycles a tile | 1,024 cycles | `signoff --only bench` | met on RTL |
 | Cells | about 50,000 planned | 92,460 synthesized, 89,364 placed | `make synth`, `make place` | planned size corrected, see runs/01-trial-synthesis.rst |
@@ -86,7 +87,11 @@ cannot compile the RTL's part-selects of loop-indexed packed arrays),
 
 ## Open items
 
-- Detailed routing, the GDS and the whole sign-off in both modes; RTL freeze.
+- Clean detailed routing, the sign-off in full (DRC, LVS, logic checks, gate
+  simulation, power and drop) and RTL freeze.
+- The workload gives all-zero gray words on the final netlist; the cause is
+  not found yet (runs/05-first-routed-signoff.rst).
+- Clock-pin slew of 70 ps at TT on eight `mem_bist` pins (limit 60).
 - The surviving mutants 0 and 106 of the mutant check write a lane register in
   every cycle; they were shown to change no output (runs/03-mutants.rst).
 - The synthesized design is about 92,000 cells against the planned 50,000;
