@@ -7,12 +7,14 @@ corner (SS) for setup and the fast corner (FF) for hold loaded in one session.
 Detailed routing was started with three iterations only, to see the size of
 the remaining work.
 
-Scan stitching gave eight chains: seven on ``clk`` of 2,182 or 2,183 flops
-and one on ``ring_clk`` of 834 flops. The reset synchronizers and both stages
-of the five clock-domain synchronizers stay out of the chains. The own chain
-check (``make check-chains``) passed on the stitched database, and the scan
-shift simulation passed through every chain on the stitched and on the
-clock-tree database.
+Scan stitching gave eight chains: seven on ``clk`` of 1,969 or 1,970 flops
+and one on ``ring_clk`` of 834 flops, 14,619 scan flops in all. The reset
+synchronizers and both stages of the five clock-domain synchronizers stay out
+of the chains. The own chain check (``make check-chains``) passed on the
+stitched database. The scan shift simulation (``make check-scan-shift``)
+passed through every chain of the earlier four-lane stitched and clock-tree
+databases (chains of 2,182 and 2,183 flops); on the three-lane database it is
+recorded below if it finished.
 
 .. list-table::
    :header-rows: 1
