@@ -13,8 +13,10 @@ synchronizers and both stages of the five clock-domain synchronizers stay out
 of the chains. The own chain check (``make check-chains``) passed on the
 stitched database. The scan shift simulation (``make check-scan-shift``)
 passed through every chain of the earlier four-lane stitched and clock-tree
-databases (chains of 2,182 and 2,183 flops); on the three-lane database it is
-recorded below if it finished.
+databases (chains of 2,182 and 2,183 flops) and through every chain of the
+three-lane stitched database::
+
+   PASS scan_shift: 8 chains shift 14619 flops at 100 MHz (lengths 1969, 1969, 1969, 1970, 1969, 1969, 1970, 834), build/flow/scan/scan.odb
 
 .. list-table::
    :header-rows: 1

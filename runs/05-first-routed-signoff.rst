@@ -27,8 +27,9 @@ shorts, part of them at the ``clk`` pin, which sits too close to the
 ``ring_clk`` and ``scan_out[4]`` pins on M5. The routed design has 1.02 million
 vias and 602,226 um of signal wire, none on M1, M8 or M9.
 
-Sign-off's verdicts (timing and layout groups only; the routing check did
-not finish, and drc, lvs, the logic checks and gate simulation were not run):
+Sign-off's verdicts (timing and layout groups; the routing check did not
+finish, drc, lvs and the logic checks were not run, and gate simulation was
+run on its own afterwards and failed, as below):
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +72,14 @@ Causes and next fixes:
   words arrive on time, so edges are taken and tiles are swept, but every
   level is 0. The macros' clock pins are reconnected to their own buffers
   after the clock tree, and the synchronizer flops are changed back to plain
-  flops during stitching; both are suspects. Gate simulation of the
-  synthesized netlist, which separates synthesis from the back end, was not
-  finished in this session.
+  flops during stitching. Sign-off's gate simulation (``--only gatesim``)
+  then showed the same all-zero words on the synthesized netlist, in every
+  run and from every start, so the fault arises at synthesis or in how the
+  synthesized cells simulate, not in the back end::
+
+     fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after:
+       ERROR detail: tile 0 word 0 (row 0, columns 0..15): expected bb04f31bb04f31bb, seen 0000000000000000
+
+  The RTL passes every run, so the next step is to compare the RTL and the
+  synthesized netlist at the first tile (dose weight, tile buffer contents,
+  sweep read data) and find the first register that differs.

@@ -38,7 +38,7 @@ named in a row.
 | Utilization | 56% | 55.7% at the floorplan, die 268.92 x 179.28 um (1.5:1) | `make floorplan`, `make check-targets` | met; fixed at RTL freeze |
 | SLVT share | at most 28% of cells | 10.8% at synthesis, 5.0% after the clock tree | `make synth`, `make check-slvt` | open until the routed netlist |
 | Static IR drop | 3% per rail at 1.25 x peak power | not judged: the workload failed on the final netlist (all-zero gray words) | runs/05-first-routed-signoff.rst | open |
-| Scan shift | closed at 100 MHz | the four-lane stitched chains shifted correctly in simulation (three-lane: see runs/04-back-end-first-pass.rst); shift setup -3.5 ns on the ring chain's scan ports, whose SDC budget is against `clk` | `make check-scan-shift`; runs/05-first-routed-signoff.rst | open |
+| Scan shift | closed at 100 MHz | all eight three-lane chains shift correctly in simulation (`make check-scan-shift`); shift setup -3.5 ns on the ring chain's scan ports, whose SDC budget is against `clk` | `make check-scan-shift`; runs/05-first-routed-signoff.rst | open |
 | Update throughput | 90% of LANES/2 | 1.494 updates per cycle with 3 lanes (99.6%) | `signoff --only bench` | met on RTL |
 | Sweep | 1,024 cycles a tile | 1,024 cycles | `signoff --only bench` | met on RTL |
 | Cells | about 50,000 planned | 92,460 synthesized, 89,364 placed | `make synth`, `make place` | planned size corrected, see runs/01-trial-synthesis.rst |
@@ -89,8 +89,9 @@ cannot compile the RTL's part-selects of loop-indexed packed arrays),
 
 - Clean detailed routing, the sign-off in full (DRC, LVS, logic checks, gate
   simulation, power and drop) and RTL freeze.
-- The workload gives all-zero gray words on the final netlist; the cause is
-  not found yet (runs/05-first-routed-signoff.rst).
+- Gate simulation fails: every run gives all-zero gray words on the
+  synthesized netlist and on the final one, while the RTL passes; the cause is
+  not found yet (runs/05-first-routed-signoff.rst). Power and drop wait on it.
 - Clock-pin slew of 70 ps at TT on eight `mem_bist` pins (limit 60).
 - The surviving mutants 0 and 106 of the mutant check write a lane register in
   every cycle; they were shown to change no output (runs/03-mutants.rst).
