@@ -13,7 +13,7 @@ set ring_chain_count 1
 
 set repository [file dirname [file dirname [file normalize [info script]]]]
 
-# Helpers
+# Common procedures
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
