@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 OPENROAD := env FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place scan cts route final signoff check-chain-list bumps check-tests check-targets check-chains check-targets-tests clean-flow
+.PHONY: synth floorplan place scan cts route eco final signoff check-chain-list bumps check-tests check-targets check-chains check-targets-tests clean-flow
 
 synth: $(BUILD)/synth/1_2_yosys.v
 
@@ -70,6 +70,16 @@ $(BUILD)/route/grt.odb: $(BUILD)/cts/cts.odb $(addprefix $(FLOW_DIR)/,global_rou
 $(BUILD)/route/route.odb: $(BUILD)/route/grt.odb $(addprefix $(FLOW_DIR)/,route.tcl setup_corners.tcl)
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/route/route.log; exit $${PIPESTATUS[0]}
 
+eco: $(BUILD)/eco/eco.odb
+
+$(BUILD)/eco/eco.odb: $(BUILD)/route/route.odb $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl route_layers.tcl) $(CORNER_SCRIPTS)
+	mkdir -p $(BUILD)/eco
+	EXTRACT_DB=$(BUILD)/route/route.odb EXTRACT_SPEF=$(BUILD)/eco/route.spef EXTRACT_REPORT=$(BUILD)/eco/route_timing.rpt \
+	  $(OPENROAD) $(FLOW_DIR)/extract.tcl 2>&1 | tee $(BUILD)/eco/route_extract.log; exit $${PIPESTATUS[0]}
+	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log; exit $${PIPESTATUS[0]}
+	EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD)/eco/eco.spef EXTRACT_REPORT=$(BUILD)/eco/eco_timing.rpt \
+	  $(OPENROAD) $(FLOW_DIR)/extract.tcl 2>&1 | tee $(BUILD)/eco/eco_extract.log; exit $${PIPESTATUS[0]}
+
 final: $(BUILD)/final/final.gds $(BUILD)/final/timing.rpt
 
 # GDS from the DEF with the platform's layer map; the technology file names
@@ -80,7 +90,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(addprefix $(FLOW_DIR)/,final.tcl picture.tcl chain_list.tcl) $(CORNER_SCRIPTS)
+$(BUILD)/final/final.odb: $(BUILD)/eco/eco.odb $(addprefix $(FLOW_DIR)/,final.tcl picture.tcl chain_list.tcl) $(CORNER_SCRIPTS)
 	mkdir -p $(BUILD)/final
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/final/final.log; exit $${PIPESTATUS[0]}
 	klayout -b -r $(FLOW_DIR)/picture.py -rd boxes=$(BUILD)/final/boxes.txt -rd image=$(BUILD)/final.png
@@ -140,7 +150,7 @@ check-targets-tests:
 	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) $(CHECK_TOOL) $(FLOW_DIR)/check_targets_tests.tcl 2>&1 | tee $(CHECKS_DIR)/check_targets_tests.log | grep -E '^(PASS|FAIL|[0-9]+ passed)'; exit $${PIPESTATUS[0]}
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final
 
 # Continuous integration: every step runs, and the summary line counts them
 SIGNOFF_CONFIG := signoff/drumlin_rast.toml

@@ -20,5 +20,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Yosys's one-hot recoding of extracted state machines leaves the all-zero
+# code with no way out, so a register that powers up outside its states
+# ignores the synchronous reset (the lane dispatch pointer did in gate
+# simulation). State registers keep their RTL encoding.
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0

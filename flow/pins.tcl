@@ -29,4 +29,8 @@ set_io_pin_constraint -pin_names [port_names {gray_*}] \
 set_io_pin_constraint -pin_names [port_names {rst_n ring_* test_mode scan_*}] \
   -region bottom:[span [expr {$::queue_right + $margin}] [expr {[$die xMax] - $margin}]]
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Other pins keep 3 um from clk, because the router could not reach its pin
+# past neighbours two tracks away on M5.
+set clock_gap [expr {round(3 * [$block getDbUnitsPerMicron])}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+  -exclude bottom:[span [expr {$clock_x - $clock_gap}] [expr {$clock_x + $clock_gap}]]

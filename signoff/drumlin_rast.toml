@@ -28,3 +28,28 @@ model = ["tb/models/fakeram_256x64.v"]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Scan chains are stitched after placement. The RTL declares the scan ports,
+# with scan_out tied low, so the layout rewires them.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched into the placed design; the RTL ties scan_out low and leaves scan_in unread"
+
+# Clock-domain crossings between ring_clk and clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at any time and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.transfer_req*", "u_config_ring.transfer_ack*", "u_config_ring.reload_req*", "u_config_ring.status_req*", "u_config_ring.u_status_req_sync.q*"]
+reason = "level signals of the two four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.transfer_data*", "u_config_ring.status_data*"]
+reason = "held words: the core loads the configuration in the cycle that the synchronized request first rises, and the ring loads status while the synchronized status request is high"

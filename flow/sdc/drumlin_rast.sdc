@@ -57,10 +57,10 @@ set_input_delay {*}$clk_outside -min 0 $gray_inputs
 set_output_delay {*}$clk_outside -max $gray_outside $gray_outputs
 set_output_delay {*}$clk_outside -min 0 $gray_outputs
 
-# clk: test ports
+# clk: test ports; chains 0 to 6 shift on clk
 set test_outside [expr {0.4 * $clk_period}]
-set test_inputs [matched [get_ports {test_mode scan_en scan_in[*]}]]
-set test_outputs [matched [get_ports {scan_out[*]}]]
+set test_inputs [matched [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]]
+set test_outputs [matched [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]]
 set_input_delay {*}$clk_outside -max $test_outside $test_inputs
 set_input_delay {*}$clk_outside -min 0 $test_inputs
 set_output_delay {*}$clk_outside -max $test_outside $test_outputs
@@ -75,6 +75,14 @@ set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# ring_clk: chain 7, the ring's flops, 40% of the period outside
+set ring_scan_inputs [matched [get_ports {scan_in[7]}]]
+set ring_scan_outputs [matched [get_ports {scan_out[7]}]]
+set_input_delay {*}$ring_outside -max $ring_budget $ring_scan_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_outside -max $ring_budget $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
 # Crossings between ring_clk and clk
 # Configuration reaches the core as held data behind a synchronized request,
