@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 OPENROAD := env FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place scan cts route eco final signoff check-chain-list bumps check-tests check-targets check-chains check-targets-tests clean-flow
+.PHONY: synth floorplan place scan cts route eco final views signoff check-chain-list bumps check-tests check-targets check-chains check-targets-tests clean-flow
 
 synth: $(BUILD)/synth/1_2_yosys.v
 
@@ -107,6 +107,19 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	  -rd tech_file=$(BUILD)/final/drumlin_rast.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(BUILD)/final/gds.log; exit $${PIPESTATUS[0]}
 
+# Hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+views: $(BUILD)/views/drumlin_rast_SS.lib
+
+$(BUILD)/views/drumlin_rast_SS.lib: $(BUILD)/final/final.gds $(BUILD)/final/timing.rpt $(FLOW_DIR)/views.tcl
+	mkdir -p $(BUILD)/views
+	for corner in FF TT SS; do \
+	  env VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/final/final.gds $(BUILD)/views/drumlin_rast.gds
+	cp $(BUILD)/final/final.v $(BUILD)/views/drumlin_rast.v
+	cp $(BUILD)/final/final.spef $(BUILD)/views/drumlin_rast.spef
+	ls $(BUILD)/views
+
 # The chain list check against a stitched database with two scan inputs swapped
 check-chain-list: $(BUILD)/scan/scan.odb
 	$(OPENROAD) $(FLOW_DIR)/chain_list_tests.tcl 2>&1 | tee $(BUILD)/scan/chain_list_tests.log | grep -E '^(check_chain_list|PASS|FAIL)'; exit $${PIPESTATUS[0]}
@@ -115,7 +128,7 @@ check-chain-list: $(BUILD)/scan/scan.odb
 signoff:
 	$(MAKE) final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD)/final/final.odb SCAN_DB=$(BUILD)/final/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status

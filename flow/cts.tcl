@@ -34,6 +34,77 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Register leaves that spread far
+# Gated branches with few registers far apart (the BIST flags sit beside
+# their macros) end in leaf nets up to 95 um wide, whose clock pins then see
+# too much slew. Such a leaf gets one more buffer for each run of sinks along
+# its longer side, placed at the run's centre. Dummy loads of the tree
+# builder stay where they are.
+set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set leaf_reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set split_index 0
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    } elseif {[string match clkload* [$inst getName]]} {
+      continue
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    continue
+  }
+  set x_sorted [lsort -integer -index 0 $sinks]
+  set y_sorted [lsort -integer -index 1 $sinks]
+  set width [expr {[lindex $x_sorted end 0] - [lindex $x_sorted 0 0]}]
+  set height [expr {[lindex $y_sorted end 1] - [lindex $y_sorted 0 1]}]
+  if {max($width, $height) <= $leaf_reach} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set runs {}
+  set run {}
+  foreach sink [expr {$axis == 0 ? $x_sorted : $y_sorted}] {
+    if {[llength $run] && [lindex $sink $axis] - [lindex $run 0 $axis] > $leaf_reach} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $sink
+  }
+  lappend runs $run
+  foreach run $runs {
+    set x_sum 0
+    set y_sum 0
+    foreach sink $run {
+      incr x_sum [lindex $sink 0]
+      incr y_sum [lindex $sink 1]
+    }
+    set buffer [odb::dbInst_create $block $leaf_buffer "clock_leaf_buffer_$split_index"]
+    $buffer setLocation [expr {$x_sum / [llength $run]}] [expr {$y_sum / [llength $run]}]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block "clock_leaf_$split_index"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach sink $run {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $leaf_net
+    }
+    incr split_index
+  }
+  puts [format "cts: %s split into %d runs (%.1f x %.1f um)" [$net getName] [llength $runs] \
+    [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]]
+}
+
 # Each macro gets a clock buffer of its own beside its clock pin, fed from the
 # net that enters the nearest clock gate of the same clock, which in the tile
 # buffer is its bank engine's gate in the channel. The macro is then clocked

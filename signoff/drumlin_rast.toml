@@ -53,3 +53,22 @@ reason = "level signals of the two four-phase handshakes, each into a two-flop s
 scheme = "qualified"
 from = ["u_config_ring.transfer_data*", "u_config_ring.status_data*"]
 reason = "held words: the core loads the configuration in the cycle that the synchronized request first rises, and the ring loads status while the synchronized status request is high"
+
+# Bits 127:82 of an edge record are reserved and ignored.
+[[allow]]
+what = "unread_input"
+names = [
+  "edge_data[82]", "edge_data[83]", "edge_data[84]", "edge_data[85]",
+  "edge_data[86]", "edge_data[87]", "edge_data[88]", "edge_data[89]",
+  "edge_data[90]", "edge_data[91]", "edge_data[92]", "edge_data[93]",
+  "edge_data[94]", "edge_data[95]", "edge_data[96]", "edge_data[97]",
+  "edge_data[98]", "edge_data[99]", "edge_data[100]", "edge_data[101]",
+  "edge_data[102]", "edge_data[103]", "edge_data[104]", "edge_data[105]",
+  "edge_data[106]", "edge_data[107]", "edge_data[108]", "edge_data[109]",
+  "edge_data[110]", "edge_data[111]", "edge_data[112]", "edge_data[113]",
+  "edge_data[114]", "edge_data[115]", "edge_data[116]", "edge_data[117]",
+  "edge_data[118]", "edge_data[119]", "edge_data[120]", "edge_data[121]",
+  "edge_data[122]", "edge_data[123]", "edge_data[124]", "edge_data[125]",
+  "edge_data[126]", "edge_data[127]"
+]
+reason = "reserved bits of the edge record, which the specification says are ignored"
