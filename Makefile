@@ -90,9 +90,13 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(BUILD)/final/final.odb: $(BUILD)/eco/eco.odb $(addprefix $(FLOW_DIR)/,final.tcl picture.tcl chain_list.tcl) $(CORNER_SCRIPTS)
+# ECO=0 takes the routed database straight to the final stage.
+ECO ?= 1
+FINAL_FROM := $(if $(filter 0,$(ECO)),$(BUILD)/route/route.odb,$(BUILD)/eco/eco.odb)
+
+$(BUILD)/final/final.odb: $(FINAL_FROM) $(addprefix $(FLOW_DIR)/,final.tcl picture.tcl chain_list.tcl) $(CORNER_SCRIPTS)
 	mkdir -p $(BUILD)/final
-	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/final/final.log; exit $${PIPESTATUS[0]}
+	FINAL_FROM=$(FINAL_FROM) $(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/final/final.log; exit $${PIPESTATUS[0]}
 	klayout -b -r $(FLOW_DIR)/picture.py -rd boxes=$(BUILD)/final/boxes.txt -rd image=$(BUILD)/final.png
 
 # Extracted timing at both corners and the flow's own drop analysis

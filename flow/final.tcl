@@ -4,7 +4,7 @@ source [file join $::env(FLOW_DIR) picture.tcl]
 source [file join $::env(FLOW_DIR) chain_list.tcl]
 set out [file join $::env(BUILD_DIR) final]
 
-read_db [file join $::env(BUILD_DIR) eco eco.odb]
+read_db $::env(FINAL_FROM)
 set ::clock_tree_built 1
 read_sdc [file join $::env(FLOW_DIR) sdc func.sdc]
 source $::env(SET_RC_TCL)
