@@ -230,9 +230,10 @@ Floorplan
 ---------
 
 The outline follows from the synthesized netlist after scan replacement. With
-three lanes that is 13,151 um2 of standard cells, and the ten macros add
-12,640 um2 (8 x 16.72 x 84.0 plus 2 x 16.72 x 42.0). At 56% utilization,
-counted as cells plus macros over the core, the core needs about 46,060 um2.
+three lanes that is 13,160 um2 of standard cells (``make floorplan`` at commit
+d6998dd), and the ten macros add 12,640 um2 (8 x 16.72 x 84.0 plus
+2 x 16.72 x 42.0). At 56% utilization, counted as cells plus macros over the
+core, the core needs about 46,073 um2.
 The core height is a whole number of 2.16 um steps (eight rows, which also
 keeps the macros on the M4 track pitch), the die keeps a 2.16 um margin on
 every side, and the die is exactly 1.5 times wider than tall. Of the heights
@@ -297,6 +298,30 @@ die's lower-left corner. A bump is modelled by the M9 strap points under its
 wide, one of each net every 10 um, so at least two straps of each net pass
 under every pad of that net. ``flow/bumps.tcl`` writes the feed points into
 ``flow/bumps.toml``, which the sign-off configuration includes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 471aaf3, the last commit that changed ``rtl/``.
+The back-end runs after it called for no RTL change: the gate simulation
+fault was in synthesis and the clock slew miss in the tree. From here on an
+RTL change needs a reason from a report, a review or a failing test.
+
+The outline is fixed with it, from the derivation above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 264.60 x 174.96 um (46,294 um2)
+   * - die
+     - 268.92 x 179.28 um, 1.5:1
+   * - die area
+     - 48,212 um2
+   * - utilization, cells and macros over the core
+     - 55.7%
 
 Scan
 ----

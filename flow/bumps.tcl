@@ -1,8 +1,10 @@
 # Bump feed points for the sign-off power sources
 # Bump sites are 25 um from the die's lower-left corner and then every 50 um,
 # VDD where the site's column and row indices add up to an even number, VSS
-# elsewhere. A bump feeds its net at the M9 straps under its 16 um pad, each at
-# the pad's centre line. Every pad must cover two M8 and two M9 straps of its net.
+# elsewhere. A bump feeds its net along the M9 straps under its 16 um pad,
+# with a point every 2 um of the 16 um that the pad covers, since the pad
+# touches each strap over that length. Every pad must cover two M8 and two M9
+# straps of its net.
 proc strap_boxes {net layer} {
   set boxes {}
   foreach swire [$net getSWires] {
@@ -50,7 +52,10 @@ proc write_bump_sources {path} {
         lappend problems "$site covers [llength $under_m9] M9 and $under_m8 M8 straps of its net"
       }
       foreach strap [lsort -integer -unique $under_m9] {
-        dict lappend points $name [format {["M9", %.3f, %.3f]} [ord::dbu_to_microns $strap] [ord::dbu_to_microns $y]]
+        for {set offset -7} {$offset <= 7} {incr offset 2} {
+          dict lappend points $name [format {["M9", %.3f, %.3f]} [ord::dbu_to_microns $strap] \
+            [expr {[ord::dbu_to_microns $y] + $offset}]]
+        }
       }
       incr pads
     }

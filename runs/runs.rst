@@ -98,3 +98,48 @@ clocks until the clock tree exists. Area is the core area.
      - 50 router violations
      - 46,295
      - 05-first-routed-signoff
+   * - synthesis with ``-nofsm`` (d6998dd)
+     - synthesis, gate simulation
+     -
+     -
+     -
+     -
+     -
+     - 12,094 of cells
+     - 06-gate-simulation
+   * - placement after ``-nofsm``
+     - detailed placement
+     - -26.9
+     - -479.6
+     - +23.5
+     - not run
+     - not run
+     - 46,294
+     - 07-second-back-end-pass
+   * - clock tree A, stock leaves
+     - clock tree, global route
+     - -10.4 after global route
+     - -25.3
+     - +4.3 at FF
+     - 0
+     - not run
+     - 46,294
+     - 07-second-back-end-pass
+   * - clock tree B, leaves split (f6a8b90)
+     - clock tree, global route
+     - +3.0 after global route
+     - 0
+     - +4.9 at FF
+     - 0
+     - not run
+     - 46,294
+     - 07-second-back-end-pass
+   * - run B routed, ``make final ECO=0``, full sign-off
+     - detailed route (5 iterations), GDS, sign-off
+     - +15.6 (signoff, func, SS)
+     - 0
+     - -2.9 at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 46,294
+     - 07-second-back-end-pass

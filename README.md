@@ -9,39 +9,47 @@ with the rounding error carried along the row, and streams the levels out as
 64-bit gray words. A register ring on its own 100 MHz clock holds the dose
 scale, the level thresholds and the status, and starts memory BIST.
 
-![placed layout](runs/place.png)
+![routed layout](runs/final.png)
 
-The placed block (three lanes, 1.5:1 die, 55.7% utilization, from `make place`
-at commit afe5a0a). The macros are blue: tile buffer bank pairs along the north
-edge, the edge queue pair in the south-west corner. Bank engines (red) fill the
-channels between their two macros, with the crossbar queues (orange) below
-them. Edge setup is light blue, the lanes green, the sweep pink, the row
-quantizers brown, the gray packer yellow and the register ring cyan. The
-magenta frames are the soft blockages at the channel mouths.
+The routed block (three lanes, die 268.92 x 179.28 um, from `make final
+ECO=0` at commit 8e7e30b). The macros are blue: tile buffer bank pairs
+along the north edge, the edge queue pair in the south-west corner. Bank
+engines (red) fill the channels between their two macros, with the crossbar
+queues (orange) below them. Edge setup is light blue, the lanes green, the
+sweep pink, the row quantizers brown, the gray packer yellow and the register
+ring cyan. Grey cells are clock, repair and hold buffers. The magenta frames
+are the soft blockages at the channel mouths.
 
 ## Status
 
-The RTL, the testbench and the flow through placement are done and run in CI.
-The flow has run once to a routed database and GDS, with 50 router violations
-left, and sign-off has judged its timing and layout groups; DRC, LVS, the
-logic checks and gate simulation have not run, so **the block is not signed
-off**. Figures come from commit `afe5a0a` (placement) and from the run records
-named in a row.
+The RTL is frozen at commit 471aaf3. The block has been built from RTL to
+GDS and judged by a full sign-off run, which ended in **SIGNOFF FAIL: the
+block is not signed off**. 23 checks passed, among them DRC, LVS, routing,
+equivalence, gate simulation, power, coverage and mutants, and five failed:
+hold at FF by 2.9 ps, slew on 14 signal pins and 13 clock pins, the
+register-by-register comparison with the RTL, and static IR drop. The bump
+feed model was refined after that run (points along each strap under a pad),
+and an IR run with it on the same database passed VDD and left VSS open. Each stands
+in `signoff/pending` with its figure and cause. Figures come from commit
+8e7e30b (`make final ECO=0`, then `signoff run
+signoff/drumlin_rast.toml --record`, runs/07-second-back-end-pass.rst)
+unless a row names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | func mode: +95 ps at SS in sign-off on the first routed database; placed +25.1 ps with ideal clocks | runs/05-first-routed-signoff.rst; `make place` | open: routing not clean |
-| Hold at FF | 10 ps uncertainty | -0.28 ps on 2 scan hops in sign-off, 3,555 hold cells | runs/05-first-routed-signoff.rst | open |
-| Edge input delay | 400 ps | in the SDC (sign-off's sdc check passed); no port path fails in func mode on the first routed database | runs/05-first-routed-signoff.rst | met there; open until sign-off passes |
-| Gray output delay | 550 ps | in the SDC (sign-off's sdc check passed); no port path fails in func mode on the first routed database | runs/05-first-routed-signoff.rst | met there; open until sign-off passes |
-| Ring delays | 4.0 ns | in the SDC (sign-off's sdc check passed); no port path fails in func mode on the first routed database | runs/05-first-routed-signoff.rst | met there; open until sign-off passes |
-| Utilization | 56% | 55.7% at the floorplan, die 268.92 x 179.28 um (1.5:1) | `make floorplan`, `make check-targets` | met; fixed at RTL freeze |
-| SLVT share | at most 28% of cells | 10.8% at synthesis, 5.0% after the clock tree | `make synth`, `make check-slvt` | open until the routed netlist |
-| Static IR drop | 3% per rail at 1.25 x peak power | not judged: the workload failed on the final netlist (all-zero gray words) | runs/05-first-routed-signoff.rst | open |
-| Scan shift | closed at 100 MHz | all eight three-lane chains shift correctly in simulation (`make check-scan-shift`); shift setup -3.5 ns on the ring chain's scan ports, whose SDC budget is against `clk` | `make check-scan-shift`; runs/05-first-routed-signoff.rst | open |
-| Update throughput | 90% of LANES/2 | 1.494 updates per cycle with 3 lanes (99.6%) | `signoff --only bench` | met on RTL |
-| Sweep | 1,024 cycles a tile | 1,024 cycles | `signoff --only bench` | met on RTL |
-| Cells | about 50,000 planned | 92,460 synthesized, 89,364 placed | `make synth`, `make place` | planned size corrected, see runs/01-trial-synthesis.rst |
+| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | setup +15.6 ps at SS in func mode, met at TT and FF | sign-off, runs/07 | met |
+| Hold | 10 ps uncertainty, at FF too | -2.9 ps at FF on 6 scan-in endpoints (TNS -6.5 ps), both modes; 3,920 hold cells | sign-off, runs/07 | open |
+| Edge input delay | 400 ps | constrained in both directions; no port path fails in either mode | sign-off (sdc, slack) | met |
+| Gray output delay | 550 ps | constrained in both directions; no port path fails in either mode | sign-off (sdc, slack) | met |
+| Ring delays | 4.0 ns | constrained in both directions; no port path fails in either mode | sign-off (sdc, slack) | met |
+| Utilization | 56% | 55.7%, cells and macros over the core; die 268.92 x 179.28 um (1.5:1), 48,212 um2 | `make floorplan`, `make check-targets` | met; outline fixed at RTL freeze |
+| SLVT share | at most 28% of cells | 4.67% of 98,749 standard cells in the final database | `make check-slvt` | met |
+| Static IR drop | 3% per rail at 1.25 x peak power | with feed points along the 16 um of each strap under a pad: VDD 2.35%, VSS 3.63% at 108.5 mW (limit 2.4%), so 2.94% and 4.53% at 1.25 times; with one point a strap, as in the full run: 4.37% and 6.64%. Macro power is an estimate | sign-off (ir), `make check-ir`, runs/07 | open (VSS) |
+| Scan shift | closed at 100 MHz | shift setup met; hold -2.9 ps at FF as in func; the shift simulation passes through all eight chains of the final database (14,618 flops) | sign-off, `make check-scan-shift` | open (hold) |
+| Update throughput | 90% of LANES/2 | 1.494 updates per cycle with 3 lanes (99.6%) | sign-off (goals) | met |
+| Sweep | 1,024 cycles a tile | 1,024 cycles | sign-off (goals) | met |
+| Memory BIST | passes on every macro in a netlist simulation | `test=bist` passes on the synthesized and the final netlist from four starts | sign-off (gatesim) | met |
+| Cells | about 50,000 planned | 92,581 synthesized, 98,749 standard cells routed | `make synth`, `make check-slvt` | planned size corrected, see runs/01-trial-synthesis.rst |
 
 ## Layout of the repository
 
@@ -52,9 +60,9 @@ named in a row.
 | `model/` | bit-exact Python reference model and its self-tests |
 | `tests/` | vector generator and generated test cases |
 | `flow/` | Tcl flow library, SDC by mode, own checks |
-| `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | plan, interface and design review |
-| `runs/` | run table and records |
+| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `doc/` | plan, interface, integration notes and design review |
+| `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
 
 ## Tools
 
@@ -73,27 +81,43 @@ This runs `make ci`: the model's self-tests, `signoff run
 signoff/drumlin_rast.toml --only lock,design,bench,mutants,coverage`, the flow through
 placement with its own failure checks, `signoff run --early` on the placed
 database, and the floorplan and scan target checks with their failure tests.
-It took 35 minutes with 8 threads on a machine shared with other runs (commit 52b574c).
+It took 35.5 minutes with 8 threads in a clean clone at commit f6a8b90, on a
+machine shared with a detailed-routing run.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make scan`,
-`make cts`, `make route`, `make final` (results under `build/flow/`), and the
+## Other targets
+
+`make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `eco` and `final`
+build each stage under `build/flow/`; `make final ECO=0` skips the timing ECO
+on the routed database. `make views` writes the hand-off views (GDS, abstract
+LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC). `make signoff` rebuilds
+to GDS, runs `signoff run signoff/drumlin_rast.toml --record` and the
 project's own checks of targets that `signoff` does not measure:
 `make check-targets` (outline, macros, keep-outs, pin sides, scan flops,
 layers), `make check-chains`, `make check-scan-shift`, `make check-reset-x`
 (four-state simulation in Icarus of the synthesized netlist, because Icarus 13
 cannot compile the RTL's part-selects of loop-indexed packed arrays),
-`make check-slvt`, `make check-clocks` and `make check-ir`; each has a
-`-test` target that shows it failing on a broken input.
+`make check-slvt`, `make check-clocks` and `make check-ir`. Each has a `-test`
+target that shows it failing on a broken input.
 
 ## Open items
 
-- Clean detailed routing, the sign-off in full (DRC, LVS, logic checks, gate
-  simulation, power and drop) and RTL freeze.
-- Gate simulation fails: every run gives all-zero gray words on the
-  synthesized netlist and on the final one, while the RTL passes; the cause is
-  not found yet (runs/05-first-routed-signoff.rst). Power and drop wait on it.
-- Clock-pin slew of 70 ps at TT on eight `mem_bist` pins (limit 60).
+- Hold at FF (-2.9 ps): the `eco` stage closes it in the flow's own
+  extraction with 57 buffers, but its incremental detailed route visits the
+  whole design at about 17 minutes an iteration; it needs routing limited to
+  the changed nets, or more hold margin at global route.
+- Signal slew: the `test_mode` inverter drives 10 loads across the die at
+  481 ps (limit 320), because the flow's repair skips nets under case
+  analysis.
+- Clock-pin slew of 73.5 ps at TT on 13 BIST pins (limit 60): the leaf split
+  in `flow/cts.tcl` needs a shorter reach or a check after global route.
+- The comparison with the RTL (`rtl`) fails on 179 registers fed by unpacked
+  register arrays, whose names in the netlist do not match the RTL's.
+- Static IR drop on VSS, 3.63% against 2.4% at the measured power: no bump
+  row covers the bank row, because pads at y = 175 um would overhang the die;
+  the grid needs more metal on M8 and M9, or feeds from those pads.
 - The surviving mutants 0 and 106 of the mutant check write a lane register in
   every cycle; they were shown to change no output (runs/03-mutants.rst).
 - The synthesized design is about 92,000 cells against the planned 50,000;
   the plan's size estimate was corrected rather than the design cut.
+- Yosys's state machine recoding is turned off (`-nofsm`), because its
+  one-hot code had no way out of the all-zero state (runs/06-gate-simulation.rst).
