@@ -77,7 +77,8 @@ M6 48,020, M7 492) and 1.01 million vias.
 
 The flow's own extraction of the routed database read setup +15.6 ps at SS
 and hold -2.9 ps at FF (TNS -6.5 ps). The new ``eco`` stage then inserted 57
-hold buffers and rerouted 126 nets, but its detailed route visited every
+hold buffers (its repair reported +4.0 ps) and released 126 nets for routing,
+but its detailed route visited every
 region again at about 17 minutes an iteration, and it was stopped once the
 second iteration had begun, to leave time for sign-off. The sign-off database was built
 with ``make final ECO=0``, from the routed database without the ECO. The

@@ -16,9 +16,11 @@ ECO=0` at commit 8e7e30b). The macros are blue: tile buffer bank pairs
 along the north edge, the edge queue pair in the south-west corner. Bank
 engines (red) fill the channels between their two macros, with the crossbar
 queues (orange) below them. Edge setup is light blue, the lanes green, the
-sweep pink, the row quantizers brown, the gray packer yellow and the register
-ring cyan. Grey cells are clock, repair and hold buffers. The magenta frames
-are the soft blockages at the channel mouths.
+sweep pink, the row quantizers brown, the gray packer yellow, the register
+ring cyan and the queue logic purple. Grey cells carry no unit in their
+names: synthesized gates, whose names flattening lost, and the buffers that
+the flow added. The magenta frames are the soft blockages at the channel
+mouths.
 
 ## Status
 
@@ -29,8 +31,9 @@ equivalence, gate simulation, power, coverage and mutants, and five failed:
 hold at FF by 2.9 ps, slew on 14 signal pins and 13 clock pins, the
 register-by-register comparison with the RTL, and static IR drop. The bump
 feed model was refined after that run (points along each strap under a pad),
-and an IR run with it on the same database passed VDD and left VSS open. Each stands
-in `signoff/pending` with its figure and cause. Figures come from commit
+and an IR run with it on the same database passed VDD and left VSS open.
+Each miss stands in `signoff/pending` with its figure and cause, as do the
+project's own checks that fail (`ir_margin`, `clock_skew`). Figures come from commit
 8e7e30b (`make final ECO=0`, then `signoff run
 signoff/drumlin_rast.toml --record`, runs/07-second-back-end-pass.rst)
 unless a row names another run.
@@ -89,7 +92,8 @@ machine shared with a detailed-routing run.
 `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `eco` and `final`
 build each stage under `build/flow/`; `make final ECO=0` skips the timing ECO
 on the routed database. `make views` writes the hand-off views (GDS, abstract
-LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC). `make signoff` rebuilds
+LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC); it has not been run
+yet. `make signoff` rebuilds
 to GDS, runs `signoff run signoff/drumlin_rast.toml --record` and the
 project's own checks of targets that `signoff` does not measure:
 `make check-targets` (outline, macros, keep-outs, pin sides, scan flops,
@@ -101,10 +105,12 @@ target that shows it failing on a broken input.
 
 ## Open items
 
-- Hold at FF (-2.9 ps): the `eco` stage closes it in the flow's own
-  extraction with 57 buffers, but its incremental detailed route visits the
-  whole design at about 17 minutes an iteration; it needs routing limited to
-  the changed nets, or more hold margin at global route.
+- Hold at FF (-2.9 ps): the `eco` stage, which `make final` runs by
+  default, inserted 57 hold buffers and its repair reported the misses closed,
+  but its incremental detailed route visited the whole design at about 17
+  minutes an iteration and was stopped, so the database judged by sign-off skipped it.
+  The ECO needs routing limited to the changed nets, or global route needs
+  more hold margin.
 - Signal slew: the `test_mode` inverter drives 10 loads across the die at
   481 ps (limit 320), because the flow's repair skips nets under case
   analysis.
@@ -114,7 +120,10 @@ target that shows it failing on a broken input.
   register arrays, whose names in the netlist do not match the RTL's.
 - Static IR drop on VSS, 3.63% against 2.4% at the measured power: no bump
   row covers the bank row, because pads at y = 175 um would overhang the die;
-  the grid needs more metal on M8 and M9, or feeds from those pads.
+  the grid is expected to need more metal on M8 and M9, or feeds from those
+  pads.
+- `make check-clocks` fails its own 30 ps bound on register skew within a
+  bank (45.3 ps at SS) and within the ring (41.4 ps).
 - The surviving mutants 0 and 106 of the mutant check write a lane register in
   every cycle; they were shown to change no output (runs/03-mutants.rst).
 - The synthesized design is about 92,000 cells against the planned 50,000;
