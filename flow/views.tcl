@@ -7,7 +7,9 @@ set corner $::env(VIEW_CORNER)
 set out [file join $::env(BUILD_DIR) views]
 
 array set corner_libs [list SS $::env(WC_NLDM_LIB_FILES) TT $::env(TC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)]
-foreach lib [concat $corner_libs($corner) $::env(ADDITIONAL_LIBS)] {
+# The SDC names an RVT buffer as the ports' driving cell.
+set rvt_buffers [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
+foreach lib [concat $corner_libs($corner) $::env(ADDITIONAL_LIBS) $rvt_buffers] {
   read_liberty $lib
 }
 read_lef $::env(TECH_LEF)

@@ -127,6 +127,15 @@ mutants, routing (no router marker, no open or short) and goals (update rate
      - VDD 4.37% (27.5 mV), VSS 6.64% (41.8 mV), limit 2.4%
      - see below
 
+Hand-off views
+--------------
+
+``flow/views.tcl`` ran on the final database once for each corner, each in a
+session of its own, after a first try stopped because the SDC's driving cell
+(an RVT buffer) was not loaded. The Liberty models differ by corner as they
+must, for example clock to ``gray_valid`` 397 ps at FF and 678 ps at SS with
+the smallest load. The abstract LEF and the SDC came from the SS session.
+
 Static drop
 -----------
 

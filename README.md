@@ -92,8 +92,9 @@ machine shared with a detailed-routing run.
 `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `eco` and `final`
 build each stage under `build/flow/`; `make final ECO=0` skips the timing ECO
 on the routed database. `make views` writes the hand-off views (GDS, abstract
-LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC); it has not been run
-yet. `make signoff` rebuilds
+LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC). Its script ran once
+on the final database of runs/07, a session a corner, and the models differ
+by corner as they must (clock to `gray_valid` 397 ps at FF, 678 ps at SS). `make signoff` rebuilds
 to GDS, runs `signoff run signoff/drumlin_rast.toml --record` and the
 project's own checks of targets that `signoff` does not measure:
 `make check-targets` (outline, macros, keep-outs, pin sides, scan flops,
