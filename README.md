@@ -84,8 +84,10 @@ This runs `make ci`: the model's self-tests, `signoff run
 signoff/drumlin_rast.toml --only lock,design,bench,mutants,coverage`, the flow through
 placement with its own failure checks, `signoff run --early` on the placed
 database, and the floorplan and scan target checks with their failure tests.
-It took 35.5 minutes with 8 threads in a clean clone at commit f6a8b90, on a
-machine shared with a detailed-routing run.
+It passed in 36 minutes with 8 threads in a clean clone at commit 780a7b4
+(and in 35.5 minutes at f6a8b90, beside a detailed-routing run); the commits
+after 780a7b4 change documents, the reasons in `signoff/pending` and
+`flow/views.tcl`, which CI does not run.
 
 ## Other targets
 
