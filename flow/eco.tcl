@@ -16,6 +16,34 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file join $out route.spef]
 }
 
+# The routed database passes unchanged when it meets setup and hold at both
+# corners and every slew and capacitance limit; a detailed route of the
+# whole block would otherwise follow a repair it does not need.
+proc worst_slack {kind} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no $kind paths to judge"
+  }
+  return $worst
+}
+set setup_worst [worst_slack max]
+set hold_worst [worst_slack min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "eco: routed database setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  $setup_worst $hold_worst $slew_misses $cap_misses]
+if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+  puts "eco: nothing to repair, the routed database passes unchanged"
+  write_db [file join $out eco.odb]
+  exit
+}
+
 # Cells before the repair
 set block [ord::get_db_block]
 array set before {}
@@ -26,6 +54,9 @@ foreach inst [$block getInsts] {
 # Repair
 # Hold first, with a margin for the step from this extraction to sign-off's;
 # setup then keeps its own margin.
+if {$slew_misses > 0 || $cap_misses > 0} {
+  repair_design
+}
 repair_timing -hold -hold_margin 4 -max_iterations 200 -verbose
 repair_timing -setup -setup_margin 2 -verbose
 

@@ -113,7 +113,9 @@ estimate_parasitics -global_routing
 # Repair with global-route parasitics
 # The case analysis on test_mode and scan_en is lifted for the electrical
 # repair, which would otherwise skip their fanout trees.
+# The flow's fanout cap, as at placement (reason in place.tcl)
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
@@ -129,6 +131,55 @@ repair_timing -hold -hold_margin 12 -max_iterations 500 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+
+# Scan hops the hold repair leaves
+# The repair stops on a few scan inputs whose launch and capture clocks lie
+# far apart in the tree (up to 88 ps between two crossbar registers in the
+# closure pass, where six SI pins stayed 2 to 12 ps short and four of them
+# missed hold at FF after routing). Such an SI pin gets a chain of BUFx2
+# right in front of it, one for each 10 ps that it lacks with the margin,
+# in rounds until it holds. A scan hop has most of a shift cycle of setup
+# slack, and functional mode holds scan_en low, so the chain costs no
+# functional path.
+set hold_margin 12.0
+set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set chain_index 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend short [list [sta::sta_to_db_pin $pin] [get_property $path_end slack] [get_full_name $pin]]
+    }
+  }
+  puts "global_route: [llength $short] scan inputs under the $hold_margin ps hold margin"
+  if {[llength $short] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach entry $short {
+    lassign $entry iterm slack name
+    set count [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
+    lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    $iterm disconnect
+    for {set step 0} {$step < $count} {incr step} {
+      set buffer [odb::dbInst_create $block $hold_buffer "hold_si_${chain_index}_$step"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "hold_si_net_${chain_index}_$step"]
+      [$buffer findITerm Y] connect $net
+    }
+    $iterm connect $net
+    puts [format "global_route: %s at %.1f ps gets %d hold buffers" $name $slack $count]
+    incr chain_index
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
 
 # ASAP7 has no antenna rules, so this is expected to find nothing.
 repair_antennas

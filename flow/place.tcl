@@ -14,7 +14,13 @@ estimate_parasitics -placement
 # are stitched, which expects every SE pin on the port's own net. The slew
 # target keeps 20% below the library limit for the step from estimated to
 # extracted wires.
+# The fanout cap is the flow's own, not the specification's: in the closure
+# pass one repair buffer drove 87 loads packed in a 16 um square, whose
+# routed M2 and M3 wires gave 332 ps of slew at FF against the placement
+# estimate's 124 ps; every other net stayed under 300 ps. Nets of up to 77
+# loads came out under 270 ps.
 unset_case_analysis [get_ports test_mode]
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 

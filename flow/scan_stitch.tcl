@@ -313,6 +313,8 @@ close $file
 # their fanout trees.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+# The flow's fanout cap, as at placement (reason in place.tcl)
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 optimize_mirroring
