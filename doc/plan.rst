@@ -234,8 +234,8 @@ runs at 100 MHz, so setup asks for no bound in either. Hold does. With their
 hold cells taken out and launch and capture clocked alike, the function paths
 inside a bank kept at least 23.3 ps of hold slack at FF, and those inside the
 ring 26.7 ps, apart from the second stages of its synchronizers, which need a
-hold cell at any skew. We bound the register spread of each bank and of the
-ring at 20 ps at FF, so that no such path fails hold even if it sees the
+hold cell at any skew. The register spread of each bank and of the ring is
+bounded at 20 ps at FF, so that no such path fails hold even if it sees the
 whole spread against it. The row quantizers' error loop is tighter. Clocked
 alike, its worst path (row 1) kept 5.6 ps of setup slack at SS, so the 14
 error registers of each quantizer must lie within 5 ps at SS, which in
@@ -247,6 +247,50 @@ hold cell in that run, and a hop between two clock gates needed 1.85 on
 average, because the 5% derate falls on the clock paths that launch and
 capture do not share. Of its 3,920 hold cells, 3,426 sat on scan hops, so the
 chains now keep the flops of each clock gate together.
+
+The tree builder does not meet these bounds alone. In the closure pass each
+bank's phase register, the one register of a bank engine that no clock gate
+drives, hung on a leaf of the ungated tree up to 32 um away or on an upper
+net of it, and came out up to 70 ps after the rest of its bank at FF; the
+ungated tree reaches the bank row 20 to 40 ps after the banks' own gated
+leaves. The error registers of one row quantizer lay on four to six leaves.
+The tree stage therefore edits the built tree before its repair:
+
+- Each row quantizer's 14 error registers get one leaf buffer of their own at
+  their centre, fed from the net above the leaf that held most of them.
+- A register on an upper tree net, or more than 20 um from its leaf driver,
+  joins the nearest leaf of its tree when that leaf's driver is within
+  20 um and the leaf arrives within 10 ps of the median arrival of the
+  register's region (its instance at the top, such as one bank engine) at
+  FF. Otherwise it gets a leaf buffer of its own beside it, fed from the net
+  above the nearest leaf or from one of the two nets above that, whichever
+  brings it nearest the median on placement estimates.
+
+The macros' clock taps are chosen before these edits, on the tree as built.
+
+Hold and slew after routing
+---------------------------
+
+Global route repairs hold with a 12 ps margin at FF, so that routing does
+not take the last of it. In the closure pass that repair stopped on six scan
+inputs of the crossbar and BIST, 2 to 12 ps short, whose launch and capture
+registers sit on leaves up to 88 ps apart, and four of them missed hold at FF
+after routing. Global route now gives each scan input that stays under the
+margin a chain of BUFx2 cells in front of it, one for each 10 ps it lacks, in
+rounds until it holds. A scan hop has most of the 10 ns shift cycle as setup
+slack, and functional mode holds ``scan_en`` low, so the chain costs no
+functional path. The ``eco`` stage then measures the routed database on its
+extracted wires and passes it unchanged when it meets setup, hold, slew and
+capacitance at both corners, so that the whole block is not routed again for
+nothing.
+
+The one net over the 320 ps slew limit after routing in the closure pass
+(332 ps at FF) was a repair buffer driving 87 loads packed in a 16 um square.
+Its M2 and M3 wires gave 100 ps of wire delay where the placement estimate
+gave 124 ps of slew at its loads. Every other net stayed under 300 ps, and
+nets of up to 77 loads under 270 ps. The electrical repairs at placement,
+scan and global route therefore cap fanout at 64, the flow's own limit and
+not the specification's.
 
 Floorplan
 ---------

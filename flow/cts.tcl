@@ -221,6 +221,265 @@ foreach {iterm root} $macro_clocks {
   incr index
 }
 
+# Error registers of each row quantizer
+# The error loop of a row quantizer closes in one cycle through its 14 error
+# registers, and doc/plan.rst bounds their spread at 5 ps at SS; the tree
+# builder spread them over several leaves (7.5 and 8.4 ps in rows 0 and 2
+# in the closure pass). Each quantizer's error registers get one leaf buffer
+# of their own at their centre, fed from the net above the leaf that held
+# most of them, so they stay at the leaves' depth.
+set error_leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+array unset error_pins
+foreach inst [$block getInsts] {
+  if {[regexp {^g_row\\?\[(\d+)\\?\]\.u_row_quantizer\.error\\?\[\d+\\?\]} [$inst getName] match row]} {
+    lappend error_pins($row) [$inst findITerm CLK]
+  }
+}
+set error_nets {}
+foreach row [lsort [array names error_pins]] {
+  array unset on_leaf
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $error_pins($row) {
+    lappend on_leaf([[$iterm getNet] getName]) $iterm
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set count [llength $error_pins($row)]
+  if {[array size on_leaf] < 2} {
+    puts "cts: row quantizer $row keeps its $count error registers on one leaf"
+    continue
+  }
+  set majority ""
+  foreach name [array names on_leaf] {
+    if {$majority eq "" || [llength $on_leaf($name)] > [llength $on_leaf($majority)]} {
+      set majority $name
+    }
+  }
+  set driver [[$block findNet $majority] getFirstOutput]
+  set feed ""
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set feed [$input getNet]
+    }
+  }
+  if {$feed eq ""} {
+    error "cts: no net above the leaf $majority of row quantizer $row"
+  }
+  set buffer [odb::dbInst_create $block $error_leaf_buffer "clock_error_leaf_$row"]
+  $buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block "clock_error_$row"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf_net
+  foreach iterm $error_pins($row) {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  lappend error_nets $leaf_net
+  puts "cts: row quantizer $row error registers from [array size on_leaf] leaves onto one, fed from [$feed getName]"
+}
+if {[array size error_pins] != 4} {
+  error "cts: error registers found for [array size error_pins] row quantizers, not 4"
+}
+
+# Registers off their leaves
+# The tree builder hangs a few registers on an upper tree net, or clusters a
+# lone register with a leaf far away. Each bank's ungated phase register sits
+# among the bank's gated registers: the tree builder put it on the nearest
+# leaf of the ungated tree, which arrives 30 to 40 ps after the bank's own
+# leaves, and in the closure pass it came out up to 70 ps after the rest of
+# its bank at FF. Such a register (on an upper net, or over 20 um from its
+# leaf driver) joins the nearest leaf of the same tree when that leaf's
+# driver lies within 20 um and the leaf arrives within 10 ps of the median
+# of the register's region (its instance at the top, such as one bank's
+# engine). Otherwise it gets a leaf buffer of its own beside it, fed from the
+# net that feeds the nearest leaf or from one of the two nets above it,
+# whichever brings the register nearest that median. Arrivals are the fast
+# corner's, at which the region bound of doc/plan.rst is set, on placement
+# estimates. The macros' clock taps are chosen before this, on the tree as
+# built.
+set own_leaf_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set own_leaf_match 10.0
+set own_leaf_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set up [parent_net $net]
+    if {$up eq $net} {
+      return $net
+    }
+    set net $up
+  }
+  error "cts: no root above [$net getName]"
+}
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc fast_arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_min_rise]
+}
+proc region_of {inst} {
+  if {![regexp {^([^.]+)\.} [$inst getName] match region]} {
+    return ""
+  }
+  return $region
+}
+estimate_parasitics -placement
+set leaves {}
+set candidates {}
+array unset region_arrivals
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set registers {}
+  set upper 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$iterm eq $driver || [string match clkload* [$inst getName]]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend registers $iterm
+    } else {
+      set upper 1
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set buffer_driven [string match BUF* [[[$driver getInst] getMaster] getName]]
+  if {$buffer_driven && !$upper && $net ni $error_nets} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lappend leaves [list $net [parent_net $net] $driver_x $driver_y [tree_root $net] $driver]
+  }
+  foreach iterm $registers {
+    set off 0
+    if {$buffer_driven && $net ni $error_nets} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$upper || $distance > $own_leaf_reach} {
+        lappend candidates [list $iterm $net [tree_root $net] $x $y [expr {$upper ? "upper net" : "far leaf"}] $distance]
+        set off 1
+      }
+    }
+    if {!$off} {
+      lappend region_arrivals([region_of [$iterm getInst]]) [fast_arrival $iterm]
+    }
+  }
+}
+array unset region_median
+foreach region [array names region_arrivals] {
+  set sorted [lsort -real $region_arrivals($region)]
+  set region_median($region) [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set own_index 0
+set joined 0
+set own_leaves {}
+foreach entry $candidates {
+  lassign $entry iterm from root x y kind distance
+  set name [[$iterm getInst] getName]
+  set region [region_of [$iterm getInst]]
+  set target [expr {[info exists region_median($region)] ? $region_median($region) : ""}]
+  set nearest ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_net feed leaf_x leaf_y leaf_root leaf_driver
+    if {$leaf_root ne $root} {
+      continue
+    }
+    set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$nearest eq "" || $leaf_distance < [lindex $nearest 2]} {
+      set nearest [list $leaf_net $feed $leaf_distance $leaf_driver]
+    }
+  }
+  if {$nearest eq ""} {
+    puts [format "cts: %s stays on its %s %s, no leaf in its tree" $name $kind [$from getName]]
+    continue
+  }
+  lassign $nearest leaf_net feed leaf_distance leaf_driver
+  set leaf_arrival [fast_arrival $leaf_driver]
+  if {$leaf_distance <= $own_leaf_reach && ($target eq "" || abs($leaf_arrival - $target) <= $own_leaf_match)} {
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts [format "cts: %s off its %s %s (%.1f um) onto leaf %s (%.1f um)" $name $kind [$from getName] \
+      [ord::dbu_to_microns $distance] [$leaf_net getName] [ord::dbu_to_microns $leaf_distance]]
+    incr joined
+    continue
+  }
+  set buffer [odb::dbInst_create $block $own_leaf_buffer "clock_own_leaf_$own_index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set own_net [odb::dbNet_create $block "clock_own_$own_index"]
+  $own_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $own_net
+  $iterm disconnect
+  $iterm connect $own_net
+  lappend own_leaves [list $iterm $buffer $feed $target $name $kind $from $distance $leaf_arrival $leaf_distance]
+  incr own_index
+}
+# Each own leaf is tried on the net that feeds the nearest leaf and on the
+# two nets above it, all own leaves at once for each step up, and keeps the
+# net that brought its register nearest its region's median.
+set trials {}
+foreach entry $own_leaves {
+  lassign $entry iterm buffer feed target
+  set nets [list $feed]
+  set net $feed
+  while {[llength $nets] < 3} {
+    set up [parent_net $net]
+    if {$up eq $net} {
+      break
+    }
+    lappend nets $up
+    set net $up
+  }
+  lappend trials $nets
+}
+set measured [lrepeat [llength $own_leaves] {}]
+for {set level 0} {$level < 3} {incr level} {
+  foreach entry $own_leaves nets $trials {
+    set input [[lindex $entry 1] findITerm A]
+    $input disconnect
+    $input connect [lindex $nets [expr {min($level, [llength $nets] - 1)}]]
+  }
+  estimate_parasitics -placement
+  set index 0
+  foreach entry $own_leaves {
+    lset measured $index [concat [lindex $measured $index] [fast_arrival [lindex $entry 0]]]
+    incr index
+  }
+}
+foreach entry $own_leaves nets $trials arrivals $measured {
+  lassign $entry iterm buffer feed target
+  set best 0
+  if {$target ne ""} {
+    for {set level 1} {$level < [llength $nets]} {incr level} {
+      if {abs([lindex $arrivals $level] - $target) < abs([lindex $arrivals $best] - $target)} {
+        set best $level
+      }
+    }
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $nets $best]
+}
+estimate_parasitics -placement
+foreach entry $own_leaves {
+  lassign $entry iterm buffer feed target name kind from distance leaf_arrival leaf_distance
+  puts [format "cts: %s off its %s %s (%.1f um), own leaf fed from %s at %.1f ps (region median %s ps, nearest leaf %.1f ps at %.1f um)" \
+    $name $kind [$from getName] [ord::dbu_to_microns $distance] [[[$buffer findITerm A] getNet] getName] \
+    [fast_arrival $iterm] [expr {$target eq "" ? "-" : [format %.1f $target]}] $leaf_arrival [ord::dbu_to_microns $leaf_distance]]
+}
+puts "cts: [llength $candidates] registers off their leaves, $joined onto a nearer leaf, $own_index on leaves of their own"
+
 estimate_parasitics -placement
 detailed_placement
 write_db [file join $out cts_tree.odb]
