@@ -267,6 +267,9 @@ The tree stage therefore edits the built tree before its repair:
   brings it nearest the median on placement estimates.
 
 The macros' clock taps are chosen before these edits, on the tree as built.
+A bank macro's clock tap is the net into its engine's clock gate when that
+gate is within 80 um of the macro's clock pin; with 60 um, one build took a
+leaf tap 58 um away and clocked that macro 21 ps after its bank.
 
 Hold and slew after routing
 ---------------------------
@@ -275,14 +278,15 @@ Global route repairs hold with a 12 ps margin at FF, so that routing does
 not take the last of it. In the closure pass that repair stopped on six scan
 inputs of the crossbar and BIST, 2 to 12 ps short, whose launch and capture
 registers sit on leaves up to 88 ps apart, and four of them missed hold at FF
-after routing. Global route now gives each scan input that stays under the
-margin a chain of BUFx2 cells in front of it, one for each 10 ps it lacks, in
-rounds until it holds. A scan hop has most of the 10 ns shift cycle as setup
-slack, and functional mode holds ``scan_en`` low, so the chain costs no
-functional path. The ``eco`` stage then measures the routed database on its
-extracted wires and passes it unchanged when it meets setup, hold, slew and
-capacitance at both corners, so that the whole block is not routed again for
-nothing.
+after routing. In the next build it stopped on a divider register's D input,
+4.6 ps short, behind a leaf whose input wire took 48 ps. Global route now
+gives each endpoint that stays under the margin a chain of BUFx2 cells in
+front of it, one for each 10 ps it lacks, in rounds until it holds, where the
+endpoint's setup slack at SS covers 30 ps for each buffer and 20 ps more. A
+scan hop has most of a cycle of setup slack. The ``eco`` stage then measures
+the routed database on its extracted wires and passes it unchanged when it
+meets setup, hold, slew and capacitance at both corners, so that the whole
+block is not routed again for nothing.
 
 The one net over the 320 ps slew limit after routing in the closure pass
 (332 ps at FF) was a repair buffer driving 87 loads packed in a 16 um square.

@@ -114,8 +114,11 @@ foreach net [$block getNets] {
 # net that enters the nearest clock gate of the same clock, which in the tile
 # buffer is its bank engine's gate in the channel. The macro is then clocked
 # a little ahead of the gated registers that drive its inputs, which eases the
-# macros' long hold time. Without a clock gate within 60 um, the net two
-# buffers above the nearest register leaf serves, for the same lead.
+# macros' long hold time. Without a clock gate within 80 um, the net two
+# buffers above the nearest register leaf serves, for the same lead. A bank
+# macro's clock pin lies up to 62 um from its engine's gate; with a reach of
+# 60 um, a leaf tap 58 um away won over the gate in one build and clocked
+# that macro 21 ps after its bank, whose inputs then took hold buffers.
 proc is_buffer_or_inverter {inst} {
   set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
   if {$cell eq ""} {
@@ -204,7 +207,7 @@ set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach {iterm root} $macro_clocks {
   lassign [$iterm getAvgXY] found x y
-  lassign [tap_points $root [$iterm getAvgXY] [expr {60 * [$block getDbUnitsPerMicron]}]] best best_distance
+  lassign [tap_points $root [$iterm getAvgXY] [expr {80 * [$block getDbUnitsPerMicron]}]] best best_distance
   if {$best eq ""} {
     error "cts: no clock tap for [[$iterm getInst] getName]"
   }

@@ -60,23 +60,23 @@ if {$slew_misses > 0 || $cap_misses > 0} {
 repair_timing -hold -hold_margin 4 -max_iterations 200 -verbose
 repair_timing -setup -setup_margin 2 -verbose
 
-# Scan hops the repair leaves
-# The repair stops on a few scan inputs whose launch and capture clocks lie
-# far apart in the tree (88 ps between two crossbar registers after global
-# route). Such an SI pin gets a chain of BUFx2 right in front of it, one for
-# each 20 ps that it lacks with the margin. A scan hop has a whole cycle of
-# setup slack, so the chain costs nothing there.
+# Endpoints the repair leaves
+# As at global route (reason there): a pin still under the margin gets a
+# chain of BUFx2 right in front of it, one for each 10 ps that it lacks,
+# where its setup slack at SS covers 30 ps for each buffer and 20 ps more.
 set hold_margin 4.0
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain_index 0
 foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
   set pin [get_property $path_end endpoint]
   set slack [get_property $path_end slack]
-  if {[get_property $pin lib_pin_name] ne "SI"} {
+  set count [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
+  set setup_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$setup_end eq "" || [get_property $setup_end slack] < 30.0 * $count + 20.0} {
+    puts [format "eco: %s at %.1f ps lacks the setup slack for %d hold buffers" [get_full_name $pin] $slack $count]
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  set count [expr {int(ceil(($hold_margin - $slack) / 20.0))}]
   lassign [$iterm getAvgXY] found x y
   set net [$iterm getNet]
   $iterm disconnect

@@ -132,15 +132,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
-# Scan hops the hold repair leaves
-# The repair stops on a few scan inputs whose launch and capture clocks lie
-# far apart in the tree (up to 88 ps between two crossbar registers in the
-# closure pass, where six SI pins stayed 2 to 12 ps short and four of them
-# missed hold at FF after routing). Such an SI pin gets a chain of BUFx2
-# right in front of it, one for each 10 ps that it lacks with the margin,
-# in rounds until it holds. A scan hop has most of a shift cycle of setup
-# slack, and functional mode holds scan_en low, so the chain costs no
-# functional path.
+# Endpoints the hold repair leaves
+# The repair stops on a few endpoints whose launch and capture clocks lie far
+# apart in the tree: in the closure pass six scan inputs stayed 2 to 12 ps
+# short, four of which missed hold at FF after routing, and in the next
+# build a divider register's D input stayed 4.6 ps short behind a leaf whose
+# input wire took 48 ps. Such a pin gets a chain of BUFx2 right in front of
+# it, one for each 10 ps that it lacks with the margin, in rounds until it
+# holds, where its setup slack at SS covers 30 ps for each buffer and 20 ps
+# more. A scan hop has most of a cycle of setup slack.
 set hold_margin 12.0
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain_index 0
@@ -148,27 +148,37 @@ for {set round 0} {$round < 3} {incr round} {
   set short {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [get_property $path_end endpoint]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend short [list [sta::sta_to_db_pin $pin] [get_property $path_end slack] [get_full_name $pin]]
+    set slack [get_property $path_end slack]
+    set count [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
+    set setup_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$setup_end eq ""} {
+      puts "global_route: [get_full_name $pin] at [format %.1f $slack] ps has no setup path, left to the repair"
+      continue
     }
+    set setup [get_property $setup_end slack]
+    if {$setup < 30.0 * $count + 20.0} {
+      puts [format "global_route: %s at %.1f ps has %.1f ps of setup slack, too little for %d hold buffers" \
+        [get_full_name $pin] $slack $setup $count]
+      continue
+    }
+    lappend short [list [sta::sta_to_db_pin $pin] $slack [get_full_name $pin] $count]
   }
-  puts "global_route: [llength $short] scan inputs under the $hold_margin ps hold margin"
+  puts "global_route: [llength $short] endpoints under the $hold_margin ps hold margin get hold buffers"
   if {[llength $short] == 0} {
     break
   }
   global_route -start_incremental
   foreach entry $short {
-    lassign $entry iterm slack name
-    set count [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
+    lassign $entry iterm slack name count
     lassign [$iterm getAvgXY] found x y
     set net [$iterm getNet]
     $iterm disconnect
     for {set step 0} {$step < $count} {incr step} {
-      set buffer [odb::dbInst_create $block $hold_buffer "hold_si_${chain_index}_$step"]
+      set buffer [odb::dbInst_create $block $hold_buffer "hold_chain_${chain_index}_$step"]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block "hold_si_net_${chain_index}_$step"]
+      set net [odb::dbNet_create $block "hold_chain_net_${chain_index}_$step"]
       [$buffer findITerm Y] connect $net
     }
     $iterm connect $net
