@@ -145,10 +145,15 @@ set hold_margin 12.0
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain_index 0
 for {set round 0} {$round < 3} {incr round} {
-  set short {}
+  # A later find_timing_paths frees the path ends of an earlier one, so the
+  # endpoints are read out first.
+  set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
-    set pin [get_property $path_end endpoint]
-    set slack [get_property $path_end slack]
+    lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  set short {}
+  foreach end $ends {
+    lassign $end pin slack
     set count [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
     set setup_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
     if {$setup_end eq ""} {
