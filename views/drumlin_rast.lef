@@ -1903,31 +1903,31 @@ MACRO drumlin_rast
   END VSS
   OBS
     LAYER LVTN ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER LVTP ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER SLVTN ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER SLVTP ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER M1 ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER M2 ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER M3 ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER M4 ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER M5 ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER M6 ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER M7 ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER M8 ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
     LAYER M9 ;
-     RECT  0 0 268.92 177.899 ;
+     RECT  0 0 268.92 177.944 ;
   END
 END drumlin_rast
 END LIBRARY
