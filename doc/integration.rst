@@ -106,10 +106,11 @@ belongs to the top's budget. The SRAM macros have no characterized power.
 Sign-off adds the specification's estimates (4.5 mW for each 256x128 macro and
 2.5 mW for each 256x64 macro) to the power that their Liberty models give, and
 the macro power is therefore an estimate. On the hand-off database the
-workload run draws 108.5 mW at SS: 39.0 mW in standard cells, 28.5 mW from the
-macro models and 41 mW of macro estimates. The worst static drop is 1.56% on
-VDD and 1.69% on VSS, or 1.95% and 2.11% at 1.25 times (run record of the
-closure pass, runs/09-closure-pass.rst, with a drop map of each rail).
+workload run draws 108.4 mW at SS: 39.0 mW in standard cells, 28.5 mW from the
+macro models and 41 mW of macro estimates. The worst static drop is 1.58% on
+VDD and 1.69% on VSS, or 1.97% and 2.11% at 1.25 times (run record of the
+second closure pass, runs/10-second-closure-pass.rst, with a drop map of
+each rail).
 
 Clocks
 ------

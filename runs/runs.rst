@@ -170,3 +170,39 @@ clocks until the clock tree exists. Area is the core area.
      - 0 router violations, DRC pass
      - 46,294
      - 09-closure-pass
+   * - second closure pass, placement with the fanout cap (0c4c073)
+     - detailed placement
+     - -20.2
+     - -872.2
+     - +22.8
+     - not run
+     - not run
+     - 46,294
+     - 10-second-closure-pass
+   * - second closure pass run 1, tree and global route (7d9e1bd)
+     - clock tree, global route and repair; stopped in detailed route
+     - +2.4 after global route
+     - 0
+     - -4.6 at FF on a divider D input; 4,388 hold cells
+     - 0
+     - not run
+     - 46,294
+     - 10-second-closure-pass
+   * - second closure pass run 3, tree (699d882) and global route (e061bc0)
+     - clock tree, global route, repair and hold chains
+     - +2.9 after global route
+     - 0
+     - +12.0 at FF; 3,345 hold cells
+     - 0
+     - not run
+     - 46,294
+     - 10-second-closure-pass
+   * - second closure pass routed (e061bc0), ECO router stopped, ``make signoff ECO=0`` (f6150f4)
+     - detailed route (8 iterations), GDS, sign-off
+     - +17.3 (signoff, func, SS)
+     - 0
+     - -4.4 at FF on 32 endpoints
+     - 0
+     - 0 router violations, DRC pass
+     - 46,294
+     - 10-second-closure-pass

@@ -11,9 +11,9 @@ scale, the level thresholds and the status, and starts memory BIST.
 
 ![routed layout](runs/final.png)
 
-The routed block (three lanes, die 268.92 x 179.28 um, from `make final
-ECO=0` in the closure pass, runs/09-closure-pass.rst). The macros are blue:
-tile buffer bank pairs along the north edge, the edge queue pair in the
+The routed block (three lanes, die 268.92 x 179.28 um, from `make signoff`
+in the second closure pass, runs/10-second-closure-pass.rst). The macros are
+blue: tile buffer bank pairs along the north edge, the edge queue pair in the
 south-west corner. Bank engines (red) fill the channels between their two
 macros, with the crossbar queues (orange) below them. Edge setup is light
 blue, the lanes green, the sweep pink, the row quantizers brown, the gray
@@ -25,45 +25,39 @@ blockages at the channel mouths.
 ## Status
 
 The RTL is frozen at commit 471aaf3, with one change since, named in
-doc/plan.rst (RTL freeze). The closure pass rebuilt the block from a clean
-clone and the full sign-off ran on it (runs/09-closure-pass.rst):
-`make signoff ECO=0` at commit c12011d, whose flow scripts are those of the
-build (the routed database from commit bbd9608, with `make final ECO=0`
-because the ECO's detailed route was stopped). The verdict is
-**SIGNOFF FAIL: the block is not signed off** (24 passed; rtl, ir and clocks
-failed only on pending rows of the earlier run that no longer had anything to
-hold, and those rows are removed; slack and electrical are open). Hold at FF misses by 4.9 ps on
-four scan inputs, 27 pins are over the slew limit at FF by up to 12 ps, and
-the project's own clock skew bounds are not met. The register comparison with
-the RTL, the clock-pin slew, static IR drop and the signal slew at SS and TT,
-which failed in runs/07, now pass. Each miss stands in `signoff/pending` with
-its figure and cause. Figures below come from that run unless a row names
-another.
+doc/plan.rst (RTL freeze). The second closure pass rebuilt the block from a
+clean clone with `build/` empty and ran the full sign-off on it
+(runs/10-second-closure-pass.rst): `make signoff ECO=0` at commit f6150f4, whose
+flow scripts are those of the build (synthesis to scan from commit 0c4c073,
+the tree from 699d882, global route onwards from e061bc0; the later commits
+change no stage that had run; the `eco` stage's router was stopped, see the
+open items). The verdict is **SIGNOFF FAIL: the block is not signed off** (27 passed; slack open; electrical failed only on the pending row of runs/09, since no pin is over the slew limit at any corner now, and that row is removed). Hold at FF misses by up to 4.4 ps on 32 endpoints (TNS -39.7 ps), input paths from `edge_data` first, and the project's own bound on bank 2's clock spread is not met. The signal slew at FF and the quantizer and whole-clock skew bounds, open after runs/09, now pass. Each miss stands in `signoff/pending` with its figure and cause.
+Figures below come from that run unless a row names another.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | setup +22.2 ps at SS in func mode (TT +139.7, FF +178.3); shift mode +799.3 ps at SS | sign-off (slack) | met |
-| Hold | 10 ps uncertainty, at FF too | -4.9 ps at FF on 4 scan inputs (TNS -6.9 ps), both modes; 3,400 hold cells | sign-off (slack), `make hold-classes` | open |
-| Edge input delay | 400 ps | constrained in both directions; no port path fails in either mode | sign-off (sdc, slack) | met |
-| Gray output delay | 550 ps | constrained in both directions; no port path fails in either mode | sign-off (sdc, slack) | met |
-| Ring delays | 4.0 ns | constrained in both directions; no port path fails in either mode | sign-off (sdc, slack) | met |
-| Utilization | 56% | 55.7% at the floorplan (cells and macros over the core), 54.5% in the final database less placement buffers; die 268.92 x 179.28 um, 48,212 um2 | `make check-targets` | met; outline fixed |
-| SLVT share | at most 28% of cells | 5.03% of 98,061 standard cells | `make check-slvt` | met |
-| Static IR drop | 3% per rail at 1.25 x peak power | VDD 1.56%, VSS 1.69% at 108.5 mW (limit 2.4%), so 1.95% and 2.11% at 1.25 times; macro power is an estimate | sign-off (ir), `make check-ir` | met |
-| Clock-pin slew | 60 ps at TT | no register clock pin over | sign-off (clocks) | met |
-| Signal slew | Liberty's 320 ps | SS and TT pass; 27 pins at FF up to 332 ps | sign-off (electrical) | open (FF) |
-| Scan shift | closed at 100 MHz | shift setup met; hold as in func; the shift simulation passes through all eight chains (14,618 flops) | sign-off, `make check-scan-shift` | open (hold) |
+| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | setup +17.3 ps at SS in func mode (TT +155.1, FF +205.8); shift mode +804.0 ps at SS | sign-off (slack) | met |
+| Hold | 10 ps uncertainty, at FF too | -4.4 ps at FF on 32 endpoints (TNS -39.7 ps), both modes, worst `edge_data[68]` into the edge queue; SS +5.8 and TT +5.4 ps; 3,345 hold cells (scan hops 2,043, port paths 324, macro inputs 0, register to register 978) | sign-off (slack), `make hold-classes` | open |
+| Edge input delay | 400 ps | constrained in both directions; setup met in both modes; the edge inputs miss hold at FF (see Hold) | sign-off (sdc, slack) | met except hold at FF on edge inputs |
+| Gray output delay | 550 ps | constrained in both directions; no gray port path fails in either mode | sign-off (sdc, slack) | met |
+| Ring delays | 4.0 ns | constrained in both directions; no ring port path fails in either mode | sign-off (sdc, slack) | met |
+| Utilization | 56% | 55.7% at the floorplan (cells and macros over the core), 54.49% in the final database less placement buffers; die 268.92 x 179.28 um, 48,212 um2 | `make check-targets` | met; outline fixed |
+| SLVT share | at most 28% of cells | 5.04% of 97,382 standard cells | `make check-slvt` | met |
+| Static IR drop | 3% per rail at 1.25 x peak power | VDD 1.58%, VSS 1.69% at 108.4 mW (limit 2.4%), so 1.97% and 2.11% at 1.25 times; 69.5 mW of it is macro power, of which 41 mW are the specification's estimates | sign-off (ir), `make check-ir` | met |
+| Clock-pin slew | 60 ps at TT | 25.2 ps worst at TT; port register skew within its limit at every corner | sign-off (clocks) | met |
+| Signal slew | Liberty's 320 ps | no pin over at any corner; worst 286 ps at FF (283 at SS) | sign-off (electrical) | met |
+| Scan shift | closed at 100 MHz | shift setup met (+804.0 ps at SS); hold as in func; the shift simulation passes through all eight chains (14,618 flops) | sign-off, `make check-scan-shift` | open (hold) |
 | Update throughput | 90% of LANES/2 | 1.494 updates per cycle with 3 lanes (99.6%) | sign-off (goals) | met |
 | Sweep | 1,024 cycles a tile | 1,024 cycles | sign-off (goals) | met |
-| Memory BIST | passes on every macro in a netlist simulation | all ten macros pass March C-, started and read through the register ring, on the final netlist in Icarus; a macro model with a stuck bit is flagged alone (`make check-bist-test`) | `make check-bist`, sign-off (gatesim, faults) | met |
-| Cells | about 50,000 planned | 91,970 synthesized, 98,061 standard cells routed | `make synth`, `make check-slvt` | planned size corrected, see runs/01-trial-synthesis.rst |
-
+| Memory BIST | passes on every macro in a netlist simulation | all ten macros pass March C-, started and read through the register ring, on the final netlist in Icarus (489 s); a macro model with a stuck bit is flagged alone (sign-off fault `bist_stuck_bit`) | `make check-bist`, sign-off (gatesim, faults) | met |
+| Clock skew (own bounds, doc/plan.rst) | banks and ring 20 ps at FF, error registers 5 ps at SS, whole clock 100 ps | banks 13.8, 17.6, 30.8 and 17.9 ps at FF, ring 13.9 ps; error registers 1.0 to 2.8 ps at SS; whole clock 89.6 ps at SS | `make check-clocks` | open (bank 2) |
+| Cells | about 50,000 planned | 91,970 synthesized, 97,382 standard cells routed | `make synth`, `make check-slvt` | planned size corrected, see runs/01-trial-synthesis.rst |
 
 ## Release 1.0
 
 Release 1.0 has not been made. It needs a sign-off run with nothing open,
-followed by `signoff run signoff/drumlin_rast.toml --release`; the open items
-below stand in the way.
+followed by `signoff run signoff/drumlin_rast.toml --release`; hold at FF
+and the bank 2 clock spread below stand in the way.
 
 ## Layout of the repository
 
@@ -104,18 +98,20 @@ check-targets-tests`) run side by side on the globally placed database,
 `build/flow/place/global.odb`. Each step writes its log to `build/ci/`, and
 the log of a failed step is printed before the summary line.
 
-CI passed in 27.7 minutes in a clean clone at commit 2805e87 with an empty
-HOME, beside a global-route run: the function checks took 6 minutes and the
-flow 26, of which timing-driven global placement took most. It misses the
-20-minute aim; the later commits change the ECO, global route and final
-stages, documents, views and the sign-off configuration, which CI runs only
-through `--only` and the early check.
+CI passed in 1,448 s (24.1 minutes) on a clean clone of commit 431a410, the
+last landing before this pass. In the clean clone of this pass, synthesis
+took 4 minutes, the floorplan 2 and timing-driven global placement 15, which
+CI runs in the same way. It misses the 20-minute aim; the later commits
+change stages after global placement, documents, views and the sign-off
+configuration, which CI runs only through `--only` and the early check.
 
 ## Other targets
 
 `make synth`, `floorplan`, `global_place`, `place`, `scan`, `cts`, `route`,
-`eco` and `final` build each stage under `build/flow/`; `make final ECO=0`
-skips the timing ECO on the routed database. `make views` writes the
+`eco` and `final` build each stage under `build/flow/`. The `eco` stage
+measures the routed database on its extracted wires and passes it unchanged
+when it meets setup, hold, slew and capacitance at both corners; otherwise
+it repairs and routes again. `make final ECO=0` skips it. `make views` writes the
 hand-off views from the final database (GDS, abstract LEF, Liberty at SS, TT
 and FF, netlist, SPEF and the SDC of each mode); the LEF and Liberty files are
 committed under `views/`, and sign-off checks that they equal a fresh build.
@@ -133,27 +129,28 @@ hold-classes` breaks the hold cells of a database down by path class.
 
 ## Open items
 
-- Hold at FF (-4.9 ps on four crossbar scan inputs). Their launch and
-  capture clocks lie up to 88 ps apart in the ungated tree. The `eco` stage's
-  repair closed them with 26 hold buffers, but its incremental detailed route
-  visits the whole design at about 19 minutes an iteration and was stopped.
-  The next step is to give these hops their buffer chain at global route,
-  where the ECO script already carries it.
-- Signal slew at FF: 27 pins at up to 332 ps against 320 ps, while SS and TT
-  pass. The flow repairs slew with the slow corner only; not analysed further.
-- `make check-clocks` misses its derived bounds (doc/plan.rst, Clocks): the
-  ungated `phase` register of each bank and other registers hang on tree
-  nets rather than leaves, so bank 1 spreads 70.1 ps at FF, and two row
-  quantizers' error registers spread 7.5 and 8.4 ps at SS. The tree stage
-  should move registers off tree nets and keep each quantizer's error
-  registers on one leaf; neither was tried.
-- CI takes 27.7 minutes against the aim of 20, mostly timing-driven global
-  placement.
+- Hold at FF: 32 endpoints miss by up to 4.4 ps (TNS -39.7 ps), input paths from `edge_data` into the edge queue first. Sign-off at FF takes a divider register as the ports' reference clock pin, while a fast-corner session with the flow's SDC on the final database took a BIST register that the clock reaches later and read +19.4 ps on the worst path, so the flow repaired nothing there. That the flow reads its SDC before any wire parasitics is the likely cause; it was not yet shown. The flow's own extraction had one scan input at -1.1 ps, which the `eco` stage repairs.
+- The `eco` stage repairs a routed database that misses (two hold buffers in
+  runs/10), but its detailed route visits the whole die at about 20 minutes
+  an iteration (92 violations after the first) and was stopped again, so the
+  sign-off database came from `make signoff ECO=0`. A router window around
+  the changed nets is the next step.
+- `make check-clocks`: bank 2 spreads 30.8 ps at FF against the derived
+  20 ps (doc/plan.rst, Clocks). Its gated tree has a cluster of about 90
+  registers 15 to 20 ps after the rest of the bank, and its phase register's
+  own leaf came out 11 ps early. Three attempts: the derived bound with the
+  chains kept gate by gate (runs/09), registers moved off upper nets and far
+  leaves (runs/10, banks 1 and 3 now pass), and late leaves moved up the tree
+  (tried and dropped, runs/10). The other bounds pass.
+- CI passed in 1,448 s (24.1 minutes) at the last landing, against the aim
+  of 20; timing-driven global placement takes about 15 minutes of it.
 - `scan_en` and `test_mode` are held constant in both modes, so no mode times
   the switch between shift and capture.
 - Two mutants survive the mutant check (0 and 105 in runs/09, 0 and 106 in
-  runs/03), both in a lane's walk logic; those of runs/03 were shown to
-  change no output (runs/03-mutants.rst), and 105 was not analysed.
+  runs/03), both in a lane's walk logic. Mutant 105 of runs/09 names the
+  same change as 106 of runs/03 (rtl/cell_lane.sv line 235, `walk_a` stuck
+  at 1 in the logic of `piece_yl0`); runs/03-mutants.rst shows both to
+  change no output, by k-induction whose proof files were not kept.
 - The synthesized design is about 92,000 cells against the planned 50,000;
   the plan's size estimate was corrected rather than the design cut.
 - Yosys's state machine recoding is turned off (`-nofsm`), because its
