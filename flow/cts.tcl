@@ -488,10 +488,11 @@ detailed_placement
 write_db [file join $out cts_tree.odb]
 
 # Constraints again with the tree built: propagated clocks, and port delays
-# from the mean clock arrival at the registers
+# from the mean clock arrival at the registers, measured with the estimated
+# wires of the placed tree as sign-off measures it with the extracted ones
 set ::clock_tree_built 1
-read_sdc $sdc
 estimate_parasitics -placement
+read_sdc $sdc
 puts "cts: before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -5,7 +5,6 @@ set out [file join $::env(BUILD_DIR) eco]
 
 read_db [file join $::env(BUILD_DIR) route route.odb]
 set ::clock_tree_built 1
-read_sdc [file join $::env(FLOW_DIR) sdc func.sdc]
 set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_R]
 source $::env(SET_RC_TCL)
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -15,6 +14,11 @@ source [file join $::env(FLOW_DIR) route_layers.tcl]
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $out route.spef]
 }
+# The SDC refers the port delays to the register nearest the mean clock
+# arrival, which it picks from the wires that are loaded when it is read;
+# sign-off reads it after the extracted wires. Read before them, the port
+# delays at FF were 24 ps later than sign-off's in the second closure pass.
+read_sdc [file join $::env(FLOW_DIR) sdc func.sdc]
 
 # The routed database passes unchanged when it meets setup and hold at both
 # corners and every slew and capacitance limit; a detailed route of the

@@ -5,7 +5,6 @@ source [file join $::env(FLOW_DIR) report_corners.tcl]
 
 read_db $::env(EXTRACT_DB)
 set ::clock_tree_built 1
-read_sdc [file join $::env(FLOW_DIR) sdc func.sdc]
 source $::env(SET_RC_TCL)
 
 define_process_corner -ext_model_index 0 X
@@ -14,4 +13,8 @@ write_spef $::env(EXTRACT_SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(EXTRACT_SPEF)
 }
+# The SDC refers the port delays to the register nearest the mean clock
+# arrival, which it picks from the wires that are loaded when it is read;
+# sign-off reads it after the extracted wires.
+read_sdc [file join $::env(FLOW_DIR) sdc func.sdc]
 report_corners $::env(EXTRACT_REPORT)

@@ -5,7 +5,6 @@ set out [file join $::env(BUILD_DIR) final]
 
 read_db [file join $out final.odb]
 set ::clock_tree_built 1
-read_sdc [file join $::env(FLOW_DIR) sdc func.sdc]
 source $::env(SET_RC_TCL)
 
 # Extracted timing at both corners
@@ -15,6 +14,10 @@ write_spef [file join $out final.spef]
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $out final.spef]
 }
+# The SDC refers the port delays to the register nearest the mean clock
+# arrival, which it picks from the wires that are loaded when it is read;
+# sign-off reads it after the extracted wires.
+read_sdc [file join $::env(FLOW_DIR) sdc func.sdc]
 report_corners [file join $out timing.rpt]
 report_hold_cells [file join $out hold_cells.txt]
 

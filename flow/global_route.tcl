@@ -110,6 +110,14 @@ puts "global_route: [dict size $slow] clock drivers with register pins over $clo
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
+# Constraints again with global-route wires. The port delays refer to the
+# register nearest the mean clock arrival, which the SDC picks from the wires
+# loaded when it is read, as sign-off does with the extracted ones. Read
+# before any wires, the pick in the second closure pass was a register about
+# 24 ps after the mean at FF, and the edge inputs showed +19.4 ps of hold
+# slack where sign-off found -4.4 ps, so the repair never saw them.
+read_sdc $sdc
+
 # Repair with global-route parasitics
 # The case analysis on test_mode and scan_en is lifted for the electrical
 # repair, which would otherwise skip their fanout trees.

@@ -7,7 +7,6 @@ if {![file exists $database]} {
 }
 read_db $database
 set ::clock_tree_built 1
-read_sdc [file join $::env(FLOW_DIR) sdc func.sdc]
 source $::env(SET_RC_TCL)
 
 # Extracted wires when a SPEF is given, placement estimates otherwise
@@ -22,6 +21,10 @@ if {$spef ne ""} {
 } else {
   estimate_parasitics -placement
 }
+# The SDC refers the port delays to the register nearest the mean clock
+# arrival, which it picks from the wires that are loaded when it is read;
+# sign-off reads it after the extracted wires.
+read_sdc [file join $::env(FLOW_DIR) sdc func.sdc]
 
 # Cell kinds
 set kinds [dict create]

@@ -24,6 +24,10 @@ set_thread_count $::env(NUM_CORES)
 
 read_db [file join $::env(BUILD_DIR) final final.odb]
 set ::clock_tree_built 1
+# The extracted wires come before the SDC, which refers the port delays to
+# the register nearest the mean clock arrival as measured with them, as
+# sign-off does.
+read_spef [file join $out drumlin_rast.spef]
 read_sdc [file join $::env(FLOW_DIR) sdc $mode.sdc]
 
 # Constraints as read at the slow corner
@@ -39,7 +43,6 @@ if {$mode ne "func"} {
 # An ideal driver at every input, since the model would count the SDC's
 # driving cell into every arc.
 set_drive 0 [all_inputs]
-read_spef [file join $out drumlin_rast.spef]
 set model [file join $out drumlin_rast_$corner.lib]
 write_timing_model -library_name drumlin_rast_$corner $model
 
