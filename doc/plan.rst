@@ -288,6 +288,19 @@ the routed database on its extracted wires and passes it unchanged when it
 meets setup, hold, slew and capacitance at both corners, so that the whole
 block is not routed again for nothing.
 
+The port delays refer to the register nearest the mean clock arrival of the
+tree (the sign-off command's ``at_mean_arrival``), which the SDC picks from
+the wires that are loaded when it is read. Sign-off reads it after the
+extracted wires. The flow's sessions read it before any wires, and in the
+second closure pass picked a register whose routed arrival at FF lay about
+24 ps after the mean: a fast-corner session on that final database read
++19.4 ps of hold on ``edge_data[68]`` with the SDC read first and -4.6 ps
+with it read after the SPEF (sign-off: -4.4 ps), so the hold repair at
+global route never saw the edge inputs. Every session that repairs or reports
+on wires (the tree's repair, global route, the ``eco`` stage, extraction,
+the final report, the hold classes and the views) now reads the SDC after
+its parasitics.
+
 The one net over the 320 ps slew limit after routing in the closure pass
 (332 ps at FF) was a repair buffer driving 87 loads packed in a 16 um square.
 Its M2 and M3 wires gave 100 ps of wire delay where the placement estimate
