@@ -109,8 +109,8 @@ the macro power is therefore an estimate. On the hand-off database the
 workload run draws 108.4 mW at SS: 39.0 mW in standard cells, 28.5 mW from the
 macro models and 41 mW of macro estimates. The worst static drop is 1.58% on
 VDD and 1.69% on VSS, or 1.97% and 2.11% at 1.25 times (run record of the
-second closure pass, runs/10-second-closure-pass.rst, with a drop map of
-each rail).
+third closure pass, runs/11-third-closure-pass.rst, with a drop map of each
+rail).
 
 Clocks
 ------

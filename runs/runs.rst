@@ -206,3 +206,21 @@ clocks until the clock tree exists. Area is the core area.
      - 0 router violations, DRC pass
      - 46,294
      - 10-second-closure-pass
+   * - third closure pass, tree and global route with the SDC read after the parasitics (986e177)
+     - clock tree, global route, repair and hold chains
+     - +2.9 after global route
+     - 0
+     - +12.0 at FF; 3,548 hold cells
+     - 0
+     - not run
+     - 46,294
+     - 11-third-closure-pass
+   * - third closure pass routed (986e177), ECO router stopped by DRT-1231, ``make signoff ECO=0`` (a82c737)
+     - detailed route (7 iterations), GDS, sign-off
+     - +18.6 (signoff, func, SS)
+     - 0
+     - -2.0 at FF on one scan hop
+     - 0
+     - 0 router violations, DRC pass
+     - 46,294
+     - 11-third-closure-pass

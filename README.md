@@ -12,7 +12,7 @@ scale, the level thresholds and the status, and starts memory BIST.
 ![routed layout](runs/final.png)
 
 The routed block (three lanes, die 268.92 x 179.28 um, from `make signoff`
-in the second closure pass, runs/10-second-closure-pass.rst). The macros are
+in the third closure pass, runs/11-third-closure-pass.rst). The macros are
 blue: tile buffer bank pairs along the north edge, the edge queue pair in the
 south-west corner. Bank engines (red) fill the channels between their two
 macros, with the crossbar queues (orange) below them. Edge setup is light
@@ -25,39 +25,44 @@ blockages at the channel mouths.
 ## Status
 
 The RTL is frozen at commit 471aaf3, with one change since, named in
-doc/plan.rst (RTL freeze). The second closure pass rebuilt the block from a
-clean clone with `build/` empty and ran the full sign-off on it
-(runs/10-second-closure-pass.rst): `make signoff ECO=0` at commit f6150f4, whose
-flow scripts are those of the build (synthesis to scan from commit 0c4c073,
-the tree from 699d882, global route onwards from e061bc0; the later commits
-change no stage that had run; the `eco` stage's router was stopped, see the
-open items). The verdict is **SIGNOFF FAIL: the block is not signed off** (27 passed; slack open; electrical failed only on the pending row of runs/09, since no pin is over the slew limit at any corner now, and that row is removed). Hold at FF misses by up to 4.4 ps on 32 endpoints (TNS -39.7 ps), input paths from `edge_data` first, and the project's own bound on bank 2's clock spread is not met. The signal slew at FF and the quantizer and whole-clock skew bounds, open after runs/09, now pass. Each miss stands in `signoff/pending` with its figure and cause.
-Figures below come from that run unless a row names another.
+doc/plan.rst (RTL freeze). The third closure pass rebuilt the block from a
+clean clone with `build/` empty, every stage at commit 986e177, and ran the
+full sign-off at commit a82c737, which adds only the views of that build
+(runs/11-third-closure-pass.rst). The `eco` stage stopped with a router
+error, so the final database came from `make signoff ECO=0`. The verdict is
+**SIGNOFF OPEN (28 passed; open: slack): the block is not signed off**. One scan hop misses hold at FF
+by 2.0 ps in both modes, and the project's own bound on bank 2's clock spread
+is not met; both come from one early clock leaf (runs/11). The edge-input
+hold misses of runs/10 are gone: the flow now reads its SDC after the wire
+parasitics, as sign-off does. Each miss stands in `signoff/pending` with its
+figure and cause. Figures below come from that run unless a row names
+another.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | setup +17.3 ps at SS in func mode (TT +155.1, FF +205.8); shift mode +804.0 ps at SS | sign-off (slack) | met |
-| Hold | 10 ps uncertainty, at FF too | -4.4 ps at FF on 32 endpoints (TNS -39.7 ps), both modes, worst `edge_data[68]` into the edge queue; SS +5.8 and TT +5.4 ps; 3,345 hold cells (scan hops 2,043, port paths 324, macro inputs 0, register to register 978) | sign-off (slack), `make hold-classes` | open |
-| Edge input delay | 400 ps | constrained in both directions; setup met in both modes; the edge inputs miss hold at FF (see Hold) | sign-off (sdc, slack) | met except hold at FF on edge inputs |
+| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | setup +18.6 ps at SS in func mode (TT +126.1, FF +183.5); shift mode +804.4 ps at SS | sign-off (slack) | met |
+| Hold | 10 ps uncertainty, at FF too | -2.0 ps at FF on one endpoint, both modes: the scan hop `g_bank[2].u_bank_rmw.phase` to `u_bank_xbar.req_addr[14]`; SS +5.3 and TT +6.8 ps; 3,548 hold cells (scan hops 2,042, port paths 515, macro inputs 0, register to register 991) | sign-off (slack), `make hold-classes` | open |
+| Edge input delay | 400 ps | constrained in both directions; setup and hold met in both modes | sign-off (sdc, slack) | met |
 | Gray output delay | 550 ps | constrained in both directions; no gray port path fails in either mode | sign-off (sdc, slack) | met |
 | Ring delays | 4.0 ns | constrained in both directions; no ring port path fails in either mode | sign-off (sdc, slack) | met |
 | Utilization | 56% | 55.7% at the floorplan (cells and macros over the core), 54.49% in the final database less placement buffers; die 268.92 x 179.28 um, 48,212 um2 | `make check-targets` | met; outline fixed |
-| SLVT share | at most 28% of cells | 5.04% of 97,382 standard cells | `make check-slvt` | met |
-| Static IR drop | 3% per rail at 1.25 x peak power | VDD 1.58%, VSS 1.69% at 108.4 mW (limit 2.4%), so 1.97% and 2.11% at 1.25 times; 69.5 mW of it is macro power, of which 41 mW are the specification's estimates | sign-off (ir), `make check-ir` | met |
-| Clock-pin slew | 60 ps at TT | 25.2 ps worst at TT; port register skew within its limit at every corner | sign-off (clocks) | met |
-| Signal slew | Liberty's 320 ps | no pin over at any corner; worst 286 ps at FF (283 at SS) | sign-off (electrical) | met |
-| Scan shift | closed at 100 MHz | shift setup met (+804.0 ps at SS); hold as in func; the shift simulation passes through all eight chains (14,618 flops) | sign-off, `make check-scan-shift` | open (hold) |
+| SLVT share | at most 28% of cells | 5.03% of 97,580 standard cells | `make check-slvt` | met |
+| Static IR drop | 3% per rail at 1.25 x peak power | VDD 1.58%, VSS 1.69% at 108.4 mW (limit 2.4%), so 1.97% and 2.11% at 1.25 times; 69.5 mW of it is macro power, of which 41 mW are the specification's estimates and the rest comes from the SRAM models; 39.0 mW in standard cells | sign-off (ir), `make check-ir` | met |
+| Clock-pin slew | 60 ps at TT | 25.3 ps worst at TT; port register skew within its limit at every corner | sign-off (clocks) | met |
+| Signal slew | Liberty's 320 ps | no pin over at any corner; worst 293 ps at FF (291 at SS) | sign-off (electrical) | met |
+| Scan shift | closed at 100 MHz | shift setup met (+804.4 ps at SS); hold as in func; the shift simulation passes through all eight chains (14,618 flops) | sign-off, `make check-scan-shift` | open (hold) |
 | Update throughput | 90% of LANES/2 | 1.494 updates per cycle with 3 lanes (99.6%) | sign-off (goals) | met |
 | Sweep | 1,024 cycles a tile | 1,024 cycles | sign-off (goals) | met |
-| Memory BIST | passes on every macro in a netlist simulation | all ten macros pass March C-, started and read through the register ring, on the final netlist in Icarus (489 s); a macro model with a stuck bit is flagged alone (sign-off fault `bist_stuck_bit`) | `make check-bist`, sign-off (gatesim, faults) | met |
-| Clock skew (own bounds, doc/plan.rst) | banks and ring 20 ps at FF, error registers 5 ps at SS, whole clock 100 ps | banks 13.8, 17.6, 30.8 and 17.9 ps at FF, ring 13.9 ps; error registers 1.0 to 2.8 ps at SS; whole clock 89.6 ps at SS | `make check-clocks` | open (bank 2) |
-| Cells | about 50,000 planned | 91,970 synthesized, 97,382 standard cells routed | `make synth`, `make check-slvt` | planned size corrected, see runs/01-trial-synthesis.rst |
+| Memory BIST | passes on every macro in a netlist simulation | all ten macros pass March C-, started and read through the register ring, on the final netlist in Icarus (402 s); a macro model with a stuck bit is flagged alone (sign-off fault `bist_stuck_bit`) | `make check-bist`, sign-off (gatesim, faults) | met |
+| Clock skew (own bounds, doc/plan.rst) | banks and ring 20 ps at FF, error registers 5 ps at SS, whole clock 100 ps | banks 13.5, 16.3, 32.0 and 19.9 ps at FF, ring 13.7 ps; error registers 1.1 to 2.9 ps at SS; whole clock 91.3 ps at SS | `make check-clocks` | open (bank 2) |
+| Cells | about 50,000 planned | 91,970 synthesized, 97,580 standard cells routed | `make synth`, `make check-slvt` | planned size corrected, see runs/01-trial-synthesis.rst |
 
 ## Release 1.0
 
 Release 1.0 has not been made. It needs a sign-off run with nothing open,
-followed by `signoff run signoff/drumlin_rast.toml --release`; hold at FF
-and the bank 2 clock spread below stand in the way.
+followed by `signoff run signoff/drumlin_rast.toml --release`; the hold miss
+at FF, the `eco` stage's router and the bank 2 clock spread stand in the
+way.
 
 ## Layout of the repository
 
@@ -98,12 +103,12 @@ check-targets-tests`) run side by side on the globally placed database,
 `build/flow/place/global.odb`. Each step writes its log to `build/ci/`, and
 the log of a failed step is printed before the summary line.
 
-CI passed in 1,448 s (24.1 minutes) on a clean clone of commit 431a410, the
-last landing before this pass. In the clean clone of this pass, synthesis
-took 4 minutes, the floorplan 2 and timing-driven global placement 15, which
-CI runs in the same way. It misses the 20-minute aim; the later commits
-change stages after global placement, documents, views and the sign-off
-configuration, which CI runs only through `--only` and the early check.
+CI passed in 1,690 s (28.2 minutes) at the last landing before this pass.
+In the clean clone of this pass, synthesis took 4 minutes, the floorplan 3
+and timing-driven global placement 17, which CI runs in the same way. It
+misses the 20-minute aim; the commits of this pass change stages after global
+placement, documents, views and the open items, which CI runs only through
+`--only` and the early check.
 
 ## Other targets
 
@@ -129,21 +134,29 @@ hold-classes` breaks the hold cells of a database down by path class.
 
 ## Open items
 
-- Hold at FF: 32 endpoints miss by up to 4.4 ps (TNS -39.7 ps), input paths from `edge_data` into the edge queue first. Sign-off at FF takes a divider register as the ports' reference clock pin, while a fast-corner session with the flow's SDC on the final database took a BIST register that the clock reaches later and read +19.4 ps on the worst path, so the flow repaired nothing there. That the flow reads its SDC before any wire parasitics is the likely cause; it was not yet shown. The flow's own extraction had one scan input at -1.1 ps, which the `eco` stage repairs.
-- The `eco` stage repairs a routed database that misses (two hold buffers in
-  runs/10), but its detailed route visits the whole die at about 20 minutes
-  an iteration (92 violations after the first) and was stopped again, so the
-  sign-off database came from `make signoff ECO=0`. A router window around
-  the changed nets is the next step.
-- `make check-clocks`: bank 2 spreads 30.8 ps at FF against the derived
-  20 ps (doc/plan.rst, Clocks). Its gated tree has a cluster of about 90
-  registers 15 to 20 ps after the rest of the bank, and its phase register's
-  own leaf came out 11 ps early. Three attempts: the derived bound with the
+- Hold at FF: one scan hop misses by 2.0 ps in both modes, from bank 2's
+  phase register, on a leaf of its own that the tree stage placed by the
+  placement estimate and that comes out about 15 ps early on routed wires,
+  to `u_bank_xbar.req_addr[14]` on a far leaf. Global route left the hop at
+  its 12 ps margin; routing took 14 ps (13 ps from the same hop in runs/10).
+  The flow's extraction and sign-off now agree on it to 0.1 ps.
+- The `eco` stage repairs that miss (two hold buffers), but its detailed
+  route passes over the whole die at about 20 minutes an iteration and
+  stopped in its third iteration with `DRT-1231` (no access point on a
+  neighbouring flop's scan-enable pin), so the sign-off database came from
+  `make signoff ECO=0` (runs/11). A router pass limited to the changed nets,
+  or a hold margin before routing that leaves the stage nothing to do, is
+  the next step.
+- `make check-clocks`: bank 2 spreads 32.0 ps at FF against the derived
+  20 ps (doc/plan.rst, Clocks). Its phase register's own leaf comes out
+  15 ps before the bank's median; the other registers span 20.4 ps, with a
+  cluster of its gated tree last. Three attempts: the derived bound with the
   chains kept gate by gate (runs/09), registers moved off upper nets and far
   leaves (runs/10, banks 1 and 3 now pass), and late leaves moved up the tree
   (tried and dropped, runs/10). The other bounds pass.
-- CI passed in 1,448 s (24.1 minutes) at the last landing, against the aim
-  of 20; timing-driven global placement takes about 15 minutes of it.
+- CI passed in 1,690 s (28.2 minutes) at the last landing, against the aim
+  of 20; timing-driven global placement takes about 17 minutes of it in a
+  clean clone (runs/11).
 - `scan_en` and `test_mode` are held constant in both modes, so no mode times
   the switch between shift and capture.
 - Two mutants survive the mutant check (0 and 105 in runs/09, 0 and 106 in
