@@ -103,7 +103,8 @@ check-targets-tests`) run side by side on the globally placed database,
 `build/flow/place/global.odb`. Each step writes its log to `build/ci/`, and
 the log of a failed step is printed before the summary line.
 
-CI passed in 1,690 s (28.2 minutes) at the last landing before this pass.
+CI passed in 1,690 s (28.2 minutes) at the last landing before this pass,
+and in 1,499 s (25.0 minutes) on a clean clone of commit 40139dd.
 In the clean clone of this pass, synthesis took 4 minutes, the floorplan 3
 and timing-driven global placement 17, which CI runs in the same way. It
 misses the 20-minute aim; the commits of this pass change stages after global
@@ -154,8 +155,8 @@ hold-classes` breaks the hold cells of a database down by path class.
   chains kept gate by gate (runs/09), registers moved off upper nets and far
   leaves (runs/10, banks 1 and 3 now pass), and late leaves moved up the tree
   (tried and dropped, runs/10). The other bounds pass.
-- CI passed in 1,690 s (28.2 minutes) at the last landing, against the aim
-  of 20; timing-driven global placement takes about 17 minutes of it in a
+- CI passed in 1,499 s (25.0 minutes) on a clean clone of commit 40139dd,
+  against the aim of 20; timing-driven global placement takes about 17 minutes of it in a
   clean clone (runs/11).
 - `scan_en` and `test_mode` are held constant in both modes, so no mode times
   the switch between shift and capture.
