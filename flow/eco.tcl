@@ -146,7 +146,44 @@ foreach net $touched {
 global_route -end_incremental -congestion_report_file [file join $out congestion.rpt]
 puts "eco: [llength $touched] nets routed again"
 
-detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter 64 -verbose 1
+# The router can stop with DRT-1231, a pin without an access point, on a net
+# beside the repair that was not touched (in the third closure pass the scan
+# enable pin of a register next to the new buffers, in the third iteration).
+# That net's wires are then routed again as well, and the router runs again
+# from the start, three times at most.
+proc route_changed {out} {
+  detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter 64 -verbose 1
+}
+set route_log [file join $out eco_route.log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log route_changed $out} message]} {
+    break
+  }
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    error "eco: detailed route stopped: $message"
+  }
+  # The router prints the database's name, in which brackets carry escapes.
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: detailed route stopped on $pin_name, whose cell is not in the database"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  puts "eco: $pin_name has no access point, the wires of [$net getName] are routed again"
+  global_route -start_incremental
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  global_route -end_incremental -congestion_report_file [file join $out congestion.rpt]
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }

@@ -149,20 +149,51 @@ global_route -end_incremental -congestion_report_file $congestion
 # it, one for each 10 ps that it lacks with the margin, in rounds until it
 # holds, where its setup slack at SS covers 30 ps for each buffer and 20 ps
 # more. A scan hop has most of a cycle of setup slack.
+# A path launched by a register on a leaf buffer of its own (clock_own_leaf,
+# from the tree stage) gets a margin of 40 ps: in the third closure pass the
+# extracted hold slack of the paths from the two own leaves fed from the long
+# upper net clknet_3_6_0_clk_regs came out 28 to 38 ps under the global-route
+# estimate (bank 2's phase register to u_bank_xbar.req_addr[14]/SI, 34.6 to
+# -2.0 ps), where every other path lost 21 ps at most.
 set hold_margin 12.0
+set own_launch_margin 40.0
+# Clock pins of the registers on own leaves
+set own_leaf_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match clock_own_leaf_* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[regexp {^(SDF|DFF)} [[$load getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend own_leaf_clock_pins [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+}
+puts "global_route: [llength $own_leaf_clock_pins] registers on own leaves"
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain_index 0
 for {set round 0} {$round < 3} {incr round} {
   # A later find_timing_paths frees the path ends of an earlier one, so the
   # endpoints are read out first.
   set ends {}
+  set seen {}
+  if {[llength $own_leaf_clock_pins] > 0} {
+    foreach path_end [find_timing_paths -from $own_leaf_clock_pins -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $own_launch_margin] {
+      set pin [get_property $path_end endpoint]
+      lappend ends [list $pin [get_property $path_end slack] $own_launch_margin]
+      lappend seen [get_full_name $pin]
+    }
+  }
   foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
-    lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    set pin [get_property $path_end endpoint]
+    if {[get_full_name $pin] ni $seen} {
+      lappend ends [list $pin [get_property $path_end slack] $hold_margin]
+    }
   }
   set short {}
   foreach end $ends {
-    lassign $end pin slack
-    set count [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
+    lassign $end pin slack margin
+    set count [expr {int(ceil(($margin - $slack) / 10.0))}]
     set setup_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
     if {$setup_end eq ""} {
       puts "global_route: [get_full_name $pin] at [format %.1f $slack] ps has no setup path, left to the repair"
@@ -176,7 +207,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     lappend short [list [sta::sta_to_db_pin $pin] $slack [get_full_name $pin] $count]
   }
-  puts "global_route: [llength $short] endpoints under the $hold_margin ps hold margin get hold buffers"
+  puts "global_route: [llength $short] endpoints under the hold margin ($hold_margin ps, $own_launch_margin ps from own leaves) get hold buffers"
   if {[llength $short] == 0} {
     break
   }
