@@ -283,10 +283,34 @@ after routing. In the next build it stopped on a divider register's D input,
 gives each endpoint that stays under the margin a chain of BUFx2 cells in
 front of it, one for each 10 ps it lacks, in rounds until it holds, where the
 endpoint's setup slack at SS covers 30 ps for each buffer and 20 ps more. A
-scan hop has most of a cycle of setup slack. The ``eco`` stage then measures
+scan hop has most of a cycle of setup slack.
+
+The estimates err most on the registers that the tree stage puts on leaf
+buffers of their own. In the third closure pass a fast-corner session on the
+global-route database (global-route estimates) and one on the final database
+(extracted wires) compared the hold slack of every endpoint under 40 ps:
+the paths launched from the two own leaves fed from the long upper tree net
+``clknet_3_6_0_clk_regs`` (bank 2's phase register and
+``u_bank_xbar.req_addr[24]``) came out 28 to 38 ps worse once extracted, and
+that took ``u_bank_xbar.req_addr[14]/SI`` from 34.6 to -2.0 ps, while the
+other 26,117 endpoints lost 21 ps at most (1 in 100 lost more than 5 ps).
+Global route therefore holds endpoints launched from a register on an own
+leaf to a 40 ps margin, with the same chains of BUFx2. The ``eco`` stage then measures
 the routed database on its extracted wires and passes it unchanged when it
 meets setup, hold, slew and capacitance at both corners, so that the whole
 block is not routed again for nothing.
+
+When the ``eco`` stage does repair, its detailed route keeps every wire but
+still passes over the whole die, about 20 minutes an iteration. On the
+routed database of the third closure pass it found 92 spacing violations on
+M1 and M2 after two new hold buffers, every one between a rail and a tree
+root net that carries the tree's double-spacing rule, all over the die and
+none near the repair; two iterations left 90. The stage therefore takes the
+non-default rules off before it routes (the wires stay as they are, and the
+sign-off deck checks the real spacing). When the router stops with DRT-1231
+on a pin beside the repair, the stage routes that pin's net again too and
+starts the router again, three times at most. It gets eight iterations and
+fails when any violation is left.
 
 The port delays refer to the register nearest the mean clock arrival of the
 tree (the sign-off command's ``at_mean_arrival``), which the SDC picks from
