@@ -363,3 +363,11 @@ check-own check-own-tests:
 	test $$failed -eq 0
 
 .PHONY: check-own check-own-tests $(OWN_CHECKS) $(OWN_CHECK_TESTS)
+
+# Equivalence proofs of the two surviving cell_lane mutants, and a control
+# mutant that changes an output and must fail
+mutant-proofs:
+	python3 formal/mutants.py --out $(CURDIR)/build/formal
+	python3 formal/prove.py --out $(CURDIR)/build/formal
+
+.PHONY: mutant-proofs
