@@ -107,9 +107,9 @@ Sign-off adds the specification's estimates (4.5 mW for each 256x128 macro and
 2.5 mW for each 256x64 macro) to the power that their Liberty models give, and
 the macro power is therefore an estimate. On the hand-off database the
 workload run draws 108.4 mW at SS: 39.0 mW in standard cells, 28.5 mW from the
-macro models and 41 mW of macro estimates. The worst static drop is 1.58% on
-VDD and 1.69% on VSS, or 1.97% and 2.11% at 1.25 times (run record of the
-third closure pass, runs/11-third-closure-pass.rst, with a drop map of each
+macro models and 41 mW of macro estimates. The worst static drop is 1.55% on
+VDD and 1.69% on VSS, or 1.94% and 2.11% at 1.25 times (run record of the
+fourth closure pass, runs/12-fourth-closure-pass.rst, with a drop map of each
 rail).
 
 Clocks
@@ -401,6 +401,12 @@ that each kind of port needs. ``OWN_VIEWS`` points it at another folder, and
 Open items
 ----------
 
-The state of the block is in the status table of the README, and the open
-items are in the sign-off's pending list (``signoff/pending``), each with its
-figure and cause.
+The sign-off command passes on the hand-off database (fourth closure pass).
+Two items stay open, and neither changes the views. The project's own bound
+on the clock spread inside a bank engine (20 ps at FF) is missed in bank 2 by
+its phase register, 31.4 ps in all; it lies inside the block, where sign-off
+times every path with it. The
+``eco`` stage's router has not yet been shown to converge on a repair, which
+matters only for later changes to the routed block. The status table of the
+README and the pending list (``signoff/pending``) give each with its figure
+and cause.

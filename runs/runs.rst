@@ -224,3 +224,30 @@ clocks until the clock tree exists. Area is the core area.
      - 0 router violations, DRC pass
      - 46,294
      - 11-third-closure-pass
+   * - eco route trials on the third pass's routed database, non-default rules on and off (32f6db8)
+     - eco repair and detailed route, stopped
+     -
+     -
+     - two hold buffers
+     -
+     - 90 after two iterations with the rules on, 2 after one with them off
+     - 46,294
+     - 12-fourth-closure-pass
+   * - fourth closure pass, 40 ps hold margin from own leaves (32f6db8)
+     - clock tree, global route, repair and hold chains
+     - +2.9 after global route
+     - 0
+     - +12.0 at FF; 3,613 hold cells
+     - 0
+     - not run
+     - 46,294
+     - 12-fourth-closure-pass
+   * - fourth closure pass routed (32f6db8), eco passes it unchanged, ``make signoff`` (e43bd4a)
+     - detailed route (7 iterations), GDS, sign-off
+     - +19.4 (signoff, func, SS)
+     - 0
+     - +6.3 at FF (signoff)
+     - 0
+     - 0 router violations, DRC pass; SIGNOFF PASS
+     - 46,294
+     - 12-fourth-closure-pass
