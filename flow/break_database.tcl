@@ -19,8 +19,9 @@ switch -- $fault {
     if {[dict size $flops] != 3} {
       error "break_database: chain 5 has no positions 99 to 101"
     }
-    set before [$block findInst [dict get $flops 99]]
-    set after [$block findInst [dict get $flops 101]]
+    # The list names flops without escapes; the database escapes brackets.
+    set before [$block findInst [string map {[ \\[ ] \\]} [dict get $flops 99]]]
+    set after [$block findInst [string map {[ \\[ ] \\]} [dict get $flops 101]]]
     if {$before eq "NULL" || $after eq "NULL"} {
       error "break_database: the chain list names flops that the database lacks"
     }
