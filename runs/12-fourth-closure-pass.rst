@@ -222,3 +222,28 @@ Other figures of the run:
   with repair and chains 30, detailed route 65, ``eco`` extraction and check
   6.5, final and GDS 3.5, final report 3, views 12.5, sign-off 48 (``signoff
   run`` to its verdict, the own checks beside it).
+
+Release run
+-----------
+
+``signoff run signoff/drumlin_rast.toml --release`` on the same build, at
+e43bd4a, failed on one fault whose build stopped::
+
+   error scan_chain_skips_flop: the fault's build failed, which is no catch
+   (...) break_database: the chain list names flops that the database lacks
+
+The chain list names flops without escapes, and chain 5's flops at positions
+99 and 101 (``u_tile_sweep.set_thresholds[266]`` and ``[446]``) carry
+brackets, which the database escapes. ``flow/break_database.tcl`` now looks
+them up with the brackets escaped (00b1c30), and the release run at 00b1c30,
+on the same build, passed in 51 minutes::
+
+   PASS  faults       6 of 6 items passed, 932 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS drumlin_rast: 31 passed; not applicable: frozen, antenna, levels
+
+All six faults were caught, among them the two release faults
+(``scan_chain_skips_flop``: ``FAIL chain 5``; ``core_reset_unconnected``:
+``unknown edge_ready``), and the 22 recorded figures matched
+``runs/signoff.csv``. The first release run ran beside the record run,
+and the second alone.

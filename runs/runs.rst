@@ -251,3 +251,12 @@ clocks until the clock tree exists. Area is the core area.
      - 0 router violations, DRC pass; SIGNOFF PASS
      - 46,294
      - 12-fourth-closure-pass
+   * - release run on the fourth pass's build (00b1c30), ``signoff run --release``
+     - sign-off with the release faults
+     - +19.4 (signoff, func, SS)
+     - 0
+     - +6.3 at FF (signoff)
+     - 0
+     - SIGNOFF PASS, 6 of 6 faults caught
+     - 46,294
+     - 12-fourth-closure-pass

@@ -37,8 +37,9 @@ estimates erred by up to 38 ps. The `eco` stage found nothing to repair.
 Two items stay open. The project's own bound on bank 2's clock spread
 (`make check-clocks`) is still missed, and the `eco` stage's router has not
 been shown to converge on a repair. Both are in `signoff/pending` or below
-with their figures and causes. Figures below come from that run unless a row
-names another.
+with their figures and causes. Release 1.0 (commit 00b1c30) passed `signoff
+run --release` on the same build. Figures below come from that run unless a
+row names another.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -61,10 +62,23 @@ names another.
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs a sign-off run with nothing open,
-followed by `signoff run signoff/drumlin_rast.toml --release`; the hold miss
-at FF, the `eco` stage's router and the bank 2 clock spread stand in the
-way.
+Release 1.0 is commit 00b1c30. It holds the signed-off block of the fourth
+closure pass: the RTL, the flow that rebuilds it (`make signoff`), the
+sign-off configuration, the committed views (abstract LEF and Liberty at SS,
+TT and FF, from `make views`), the integration notes (doc/integration.rst)
+and the run records. On the clean clone's build, `signoff run
+signoff/drumlin_rast.toml --release` at 00b1c30 gave:
+
+```
+SIGNOFF PASS drumlin_rast: 31 passed; not applicable: frozen, antenna, levels
+```
+
+It planted all six faults (the two release faults too) and each was caught,
+and the recorded figures matched runs/signoff.csv (runs/12). The commit
+after the record run changes only the chain fault's build script, which the
+first release run showed to fail on bracketed flop names. Release 1.0 is
+signed off by the sign-off command. The project's own bound on bank 2's
+clock spread and the `eco` router's convergence stay open, as listed below.
 
 ## Layout of the repository
 
