@@ -17,10 +17,11 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(BUILD)/synth/report OBJECTS_DIR=$(BUILD)/synth/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-OPENROAD := env FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) \
-	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# openroad on the stages of one build folder
+openroad_at = env FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(1) NUM_CORES=$(NUM_CORES) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+OPENROAD := $(call openroad_at,$(BUILD))
 
-.PHONY: synth floorplan global_place place scan cts route base patch eco final views signoff check-chain-list bumps check-tests check-targets check-chains check-targets-tests clean-flow
+.PHONY: synth floorplan global_place place scan cts route eco final views signoff check-chain-list bumps check-tests check-targets check-chains check-targets-tests clean-flow
 
 synth: $(BUILD)/synth/1_2_yosys.v
 
@@ -75,69 +76,15 @@ $(BUILD)/route/grt.odb: $(BUILD)/cts/cts.odb $(addprefix $(FLOW_DIR)/,global_rou
 $(BUILD)/route/route.odb: $(BUILD)/route/grt.odb $(addprefix $(FLOW_DIR)/,route.tcl setup_corners.tcl)
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/route/route.log; exit $${PIPESTATUS[0]}
 
-# Release 1.1: the patch on the 1.0 final database. The plan finds the nets
-# of each quantizer's clamp select and of the status path in the 1.0 netlist,
-# and checks the patched netlist against the new synthesis by simulation.
-PATCH_DIR := $(BUILD)/patch
-
-patch: $(PATCH_DIR)/patch.odb
-
-$(PATCH_DIR)/plan.tcl: $(BASE_DB) $(BUILD)/synth/1_2_yosys.v $(addprefix $(FLOW_DIR)/,patch_plan.py netlist_sim.py)
-	mkdir -p $(PATCH_DIR)
-	$(MAKE) --no-print-directory base-check
-	python3 $(FLOW_DIR)/patch_plan.py --base $(BASE_BUILD)/final/final.v --base-def $(BASE_BUILD)/final/final.def \
-	  --chains $(BASE_BUILD)/scan/chains.txt --synth $(BUILD)/synth/1_2_yosys.v --platform $(PLATFORM_DIR) \
-	  --tcl $@ --chains-out $(PATCH_DIR)/chains.txt --report $(PATCH_DIR)/plan.rpt
-
-$(PATCH_DIR)/patch.odb: $(PATCH_DIR)/plan.tcl $(addprefix $(FLOW_DIR)/,patch.tcl eco_route.tcl route_layers.tcl) $(CORNER_SCRIPTS)
-	PATCH_FROM=$(BASE_DB) PATCH_SPEF=$(BASE_BUILD)/final/final.spef PATCH_PLAN=$< PATCH_OUT=$(PATCH_DIR) \
-	  $(OPENROAD) $(FLOW_DIR)/patch.tcl 2>&1 | tee $(PATCH_DIR)/patch.log; exit $${PIPESTATUS[0]}
-
-# The eco stage on the patched database: repair with new cells only
 eco: $(BUILD)/eco/eco.odb
 
-ECO_ENV := ECO_NEW_PREFIX=wrap_eco_
-
-$(BUILD)/eco/eco.odb: $(PATCH_DIR)/patch.odb $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl extract.tcl route_layers.tcl) $(CORNER_SCRIPTS)
+$(BUILD)/eco/eco.odb: $(BUILD)/route/route.odb $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl route_layers.tcl) $(CORNER_SCRIPTS)
 	mkdir -p $(BUILD)/eco
-	EXTRACT_DB=$(PATCH_DIR)/patch.odb EXTRACT_SPEF=$(BUILD)/eco/patch.spef EXTRACT_REPORT=$(BUILD)/eco/patch_timing.rpt \
-	  $(OPENROAD) $(FLOW_DIR)/extract.tcl 2>&1 | tee $(BUILD)/eco/patch_extract.log; exit $${PIPESTATUS[0]}
-	ECO_FROM=$(PATCH_DIR)/patch.odb ECO_SPEF=$(BUILD)/eco/patch.spef ECO_OUT=$(BUILD)/eco $(ECO_ENV) \
-	  $(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log; exit $${PIPESTATUS[0]}
+	EXTRACT_DB=$(BUILD)/route/route.odb EXTRACT_SPEF=$(BUILD)/eco/route.spef EXTRACT_REPORT=$(BUILD)/eco/route_timing.rpt \
+	  $(OPENROAD) $(FLOW_DIR)/extract.tcl 2>&1 | tee $(BUILD)/eco/route_extract.log; exit $${PIPESTATUS[0]}
+	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log; exit $${PIPESTATUS[0]}
 	EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD)/eco/eco.spef EXTRACT_REPORT=$(BUILD)/eco/eco_timing.rpt \
 	  $(OPENROAD) $(FLOW_DIR)/extract.tcl 2>&1 | tee $(BUILD)/eco/eco_extract.log; exit $${PIPESTATUS[0]}
-
-# The eco stage's router on a small repair of the 1.0 database, which needs
-# none: one hold buffer in front of each of the two endpoints with the least
-# hold slack
-eco-trial: $(BASE_DB)
-	mkdir -p $(BUILD)/eco_trial
-	ECO_FROM=$(BASE_DB) ECO_SPEF=$(BASE_BUILD)/final/final.spef ECO_OUT=$(BUILD)/eco_trial ECO_TRIAL_BUFFERS=2 \
-	  /usr/bin/time -v $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(BUILD)/eco_trial/eco.log 2>&1 || { tail -30 $(BUILD)/eco_trial/eco.log; exit 1; }
-	grep -E '^eco:|DRT-0199|Maximum resident|Elapsed \(wall' $(BUILD)/eco_trial/eco.log
-
-# Setup at SS of the quantizers' first stage on STAGE_DB, the rebuilt 1.0
-# database unless named
-STAGE_DB ?= $(BASE_DB)
-STAGE_SPEF ?= $(BASE_BUILD)/final/final.spef
-
-first-stage:
-	mkdir -p $(CHECKS_DIR)
-	STAGE_DB=$(STAGE_DB) STAGE_SPEF=$(STAGE_SPEF) $(OPENROAD) $(FLOW_DIR)/first_stage.tcl > $(CHECKS_DIR)/first_stage.log 2>&1 \
-	  || { tail -20 $(CHECKS_DIR)/first_stage.log; exit 1; }
-	grep -A40 '^first_stage' $(CHECKS_DIR)/first_stage.log
-
-# The patched region of the final database, in the colours of the layout
-# picture with the patch's cells in black; PATCH_WINDOW is in um.
-PATCH_WINDOW ?= 120 20 240 90
-
-patch-picture:
-	test -f $(BUILD)/final/final.odb
-	env FLOW_DIR=$(FLOW_DIR) PICTURE_DB=$(BUILD)/final/final.odb PICTURE_BOXES=$(BUILD)/final/patch_boxes.txt \
-	  openroad -no_init -no_splash -exit -threads 4 $(FLOW_DIR)/patch_picture.tcl
-	klayout -b -r $(FLOW_DIR)/picture.py -rd boxes=$(BUILD)/final/patch_boxes.txt -rd image=$(BUILD)/patch.png -rd window="$(PATCH_WINDOW)"
-
-.PHONY: patch eco-trial first-stage patch-picture
 
 final: $(BUILD)/final/final.gds $(BUILD)/final/timing.rpt
 
@@ -149,45 +96,32 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-# Release 1.0 rebuilt at its own commit, in a worktree and build folder of
-# its own, as the start of the release 1.1 change. Nothing of this checkout
-# reaches it: its flow, RTL and settings are the 1.0 commit's, at 8 threads,
-# and its make runs without this make's variables.
-BASE_COMMIT := 00b1c30da27afe3e36f1c7bb6aa91aee4eb923c0
-BASE_TREE := $(CURDIR)/build/base
-BASE_BUILD := $(BASE_TREE)/build/flow
-BASE_DB := $(BASE_BUILD)/final/final.odb
-
-base: $(BASE_DB)
-
-$(BASE_DB):
-	if [ ! -e $(BASE_TREE)/.git ]; then rm -rf $(BASE_TREE); git worktree prune; git worktree add --detach $(BASE_TREE) $(BASE_COMMIT); fi
-	test "$$(git -C $(BASE_TREE) rev-parse HEAD)" = $(BASE_COMMIT)
-	test -z "$$(git -C $(BASE_TREE) status --porcelain --untracked-files=no)"
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(BASE_TREE) final NUM_CORES=8 > $(BASE_TREE).log 2>&1 || { tail -30 $(BASE_TREE).log; exit 1; }
-	$(MAKE) --no-print-directory base-check
-
-# The rebuilt start is the 1.0 design when its final DEF and netlist equal
-# those that release 1.0 was signed off on, whose digests make base-digest
-# wrote from that build.
-BASE_DIGESTS := $(CURDIR)/runs/release-1.0.sha256
-BASE_FINAL ?= $(BASE_BUILD)/final
+# The tree's final database is the release 1.0 design when its DEF and
+# netlist equal those that release 1.0 was signed off on. make digest wrote
+# the digests from that build.
+RELEASE_DIGESTS := $(CURDIR)/runs/release-1.0.sha256
+DIGEST_FINAL ?= $(BUILD)/final
 
 base-check:
-	grep -v '^#' $(BASE_DIGESTS) | (cd $(BASE_FINAL) && sha256sum --check --strict)
+	grep -v '^#' $(RELEASE_DIGESTS) | (cd $(DIGEST_FINAL) && sha256sum --check --strict)
 
-base-digest:
-	{ echo "# Generated by make base-digest from the release 1.0 final DEF and netlist; do not edit."; \
-	  cd $(BASE_FINAL) && sha256sum final.def final.v; } > $(BASE_DIGESTS)
+# Digests of a release's final DEF and netlist: make digest RELEASE=1.0
+# DIGEST_FINAL=<its final folder>
+RELEASE ?=
+
+digest:
+	test -n "$(RELEASE)"
+	{ echo "# Generated by make digest RELEASE=$(RELEASE) from the release $(RELEASE) final DEF and netlist; do not edit."; \
+	  cd $(DIGEST_FINAL) && sha256sum final.def final.v; } > $(CURDIR)/runs/release-$(RELEASE).sha256
 
 # The check on a copy of the 1.0 DEF with one component moved by one site
 base-check-test:
 	rm -rf $(CHECKS_DIR)/base_moved && mkdir -p $(CHECKS_DIR)/base_moved
-	cp $(BASE_FINAL)/final.v $(CHECKS_DIR)/base_moved/
+	cp $(DIGEST_FINAL)/final.v $(CHECKS_DIR)/base_moved/
 	awk '!moved && match($$0, /\+ PLACED \( [0-9]+ /) { split(substr($$0, RSTART, RLENGTH), field, " "); \
 	  $$0 = substr($$0, 1, RSTART - 1) "+ PLACED ( " field[4] + 54 " " substr($$0, RSTART + RLENGTH); moved = 1 } 1' \
-	  $(BASE_FINAL)/final.def > $(CHECKS_DIR)/base_moved/final.def
-	@if $(MAKE) --no-print-directory base-check BASE_FINAL=$(CHECKS_DIR)/base_moved > $(CHECKS_DIR)/base_moved/check.log 2>&1; then \
+	  $(DIGEST_FINAL)/final.def > $(CHECKS_DIR)/base_moved/final.def
+	@if $(MAKE) --no-print-directory base-check DIGEST_FINAL=$(CHECKS_DIR)/base_moved > $(CHECKS_DIR)/base_moved/check.log 2>&1; then \
 	  echo "FAIL base-check-test: a changed DEF passed"; exit 1; \
 	elif grep -q 'final.def: FAILED' $(CHECKS_DIR)/base_moved/check.log; then \
 	  echo "PASS base-check-test: $$(grep 'final.def: FAILED' $(CHECKS_DIR)/base_moved/check.log)"; \
@@ -195,63 +129,97 @@ base-check-test:
 	  echo "FAIL base-check-test: failed for another reason"; cat $(CHECKS_DIR)/base_moved/check.log; exit 1; \
 	fi
 
-.PHONY: base base-check base-digest base-check-test
+.PHONY: base-check digest base-check-test
 
+# The final stage, its GDS, timing report and views are those of both
+# designs: the tree's in build/flow and the change's in its own build folder.
+# Each final stage names its start and its chain list.
 FINAL_FROM := $(BUILD)/eco/eco.odb
 
-$(BUILD)/final/final.odb: $(FINAL_FROM) $(PATCH_DIR)/plan.tcl $(addprefix $(FLOW_DIR)/,final.tcl picture.tcl chain_list.tcl) $(CORNER_SCRIPTS)
-	mkdir -p $(BUILD)/final
-	FINAL_FROM=$(FINAL_FROM) CHAIN_LIST=$(PATCH_DIR)/chains.txt $(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/final/final.log; exit $${PIPESTATUS[0]}
-	klayout -b -r $(FLOW_DIR)/picture.py -rd boxes=$(BUILD)/final/boxes.txt -rd image=$(BUILD)/final.png
+$(BUILD)/final/final.odb: FINAL_START = $(FINAL_FROM)
+$(BUILD)/final/final.odb: FINAL_CHAINS = $(BUILD)/scan/chains.txt
+$(BUILD)/final/final.odb: $(FINAL_FROM)
+
+%/final/final.odb: $(addprefix $(FLOW_DIR)/,final.tcl picture.tcl chain_list.tcl) $(CORNER_SCRIPTS)
+	mkdir -p $*/final
+	FINAL_FROM=$(FINAL_START) CHAIN_LIST=$(FINAL_CHAINS) $(call openroad_at,$*) $(FLOW_DIR)/final.tcl 2>&1 | tee $*/final/final.log; exit $${PIPESTATUS[0]}
+	klayout -b -r $(FLOW_DIR)/picture.py -rd boxes=$*/final/boxes.txt -rd image=$*/final.png
 
 # Extracted timing at both corners and the flow's own drop analysis
-$(BUILD)/final/timing.rpt: $(BUILD)/final/final.odb $(FLOW_DIR)/final_report.tcl $(CORNER_SCRIPTS)
-	$(OPENROAD) $(FLOW_DIR)/final_report.tcl 2>&1 | tee $(BUILD)/final/final_report.log; exit $${PIPESTATUS[0]}
+%/final/timing.rpt: %/final/final.odb $(FLOW_DIR)/final_report.tcl $(CORNER_SCRIPTS)
+	$(call openroad_at,$*) $(FLOW_DIR)/final_report.tcl 2>&1 | tee $*/final/final_report.log; exit $${PIPESTATUS[0]}
 
-$(BUILD)/final/final.gds: $(BUILD)/final/final.odb
+%/final/final.gds: %/final/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/final/drumlin_rast.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)/final
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=drumlin_rast -rd in_def=$(BUILD)/final/final.def \
+	  --output $*/final/drumlin_rast.lyt --lef-files $(GDS_LEFS) --reference-dir $*/final
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=drumlin_rast -rd in_def=$*/final/final.def \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(BUILD)/final/drumlin_rast.lyt -r $(FLOW_HOME)/util/def2stream.py \
-	  2>&1 | tee $(BUILD)/final/gds.log; exit $${PIPESTATUS[0]}
+	  -rd tech_file=$*/final/drumlin_rast.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $*/final/gds.log; exit $${PIPESTATUS[0]}
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF
 # and the SDC of each mode. The kit has one set of extraction rules, so one
-# SPEF serves every corner.
-VIEWS_DIR := $(BUILD)/views
+# SPEF serves every corner. Each Liberty view is written in a session of its
+# own, since with several corners loaded the fast view gets slow delays.
+views: $(BUILD)/views/drumlin_rast_FF.lib
 
-views: $(VIEWS_DIR)/drumlin_rast_FF.lib
-
-$(VIEWS_DIR)/drumlin_rast_FF.lib: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(addprefix $(FLOW_DIR)/,views.tcl extract.tcl) \
+%/views/drumlin_rast_FF.lib: %/final/final.odb %/final/final.gds $(addprefix $(FLOW_DIR)/,views.tcl extract.tcl) \
   $(CORNER_SCRIPTS) $(wildcard $(FLOW_DIR)/sdc/*.sdc)
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	EXTRACT_DB=$(BUILD)/final/final.odb EXTRACT_SPEF=$(VIEWS_DIR)/drumlin_rast.spef EXTRACT_REPORT=$(VIEWS_DIR)/timing.rpt \
-	  $(OPENROAD) $(FLOW_DIR)/extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 || { tail $(VIEWS_DIR)/extract.log; exit 1; }
+	rm -rf $*/views
+	mkdir -p $*/views
+	EXTRACT_DB=$*/final/final.odb EXTRACT_SPEF=$*/views/drumlin_rast.spef EXTRACT_REPORT=$*/views/timing.rpt \
+	  $(call openroad_at,$*) $(FLOW_DIR)/extract.tcl > $*/views/extract.log 2>&1 || { tail $*/views/extract.log; exit 1; }
 	for view in SS:func SS:shift TT:func FF:func; do \
-	  log=$(VIEWS_DIR)/views_$${view/:/_}.log; \
-	  VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} $(OPENROAD) $(FLOW_DIR)/views.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
+	  log=$*/views/views_$${view/:/_}.log; \
+	  VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} $(call openroad_at,$*) $(FLOW_DIR)/views.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
 	done
-	cp $(BUILD)/final/final.gds $(VIEWS_DIR)/drumlin_rast.gds
-	ls -l $(VIEWS_DIR)
+	cp $*/final/final.gds $*/views/drumlin_rast.gds
+	ls -l $*/views
+
+.PRECIOUS: %/final/final.odb %/final/final.gds %/final/timing.rpt %/views/drumlin_rast_FF.lib
 
 # The chain list check against a stitched database with two scan inputs swapped
 check-chain-list: $(BUILD)/scan/scan.odb
 	$(OPENROAD) $(FLOW_DIR)/chain_list_tests.tcl 2>&1 | tee $(BUILD)/scan/chain_list_tests.log | grep -E '^(check_chain_list|PASS|FAIL)'; exit $${PIPESTATUS[0]}
 
-# Sign-off on a fresh build of every stage, then the project's own checks
-# The own checks run beside the sign-off, except the IR margin, which reads
-# its report.
+# Sign-off of both designs
+# make signoff builds the tree's design and the change to GDS and views, runs
+# both sign-off configurations with --record, and runs the project's own
+# checks on each database. The steps are make targets, so that make -n
+# signoff prints them and runs nothing.
+# Memory sets the order: the detailed router peaks near 39 GB of the
+# machine's 47, in the tree's route stage and in the change's patch stage.
+# The change's synthesis runs beside the tree's flow, which routes long after
+# it ends, and the tree's views beside the patch plan and the patch. The
+# tree's sign-off and own checks start once the patch is routed, beside the
+# change's eco and final stages; the eco stage routes only when it repairs.
+SIGNOFF_CONFIG := signoff/drumlin_rast.toml
+SIGNOFF_JOBS := 6
+
 signoff:
-	$(MAKE) final views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD)/final/final.odb SCAN_DB=$(BUILD)/final/final.odb || status=1; \
-	$(MAKE) --no-print-directory check-own OWN_CHECKS="$(filter-out check-ir,$(OWN_CHECKS))" || status=1; \
-	wait $$signoff_pid || status=1; \
-	$(MAKE) --no-print-directory check-ir || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j4 signoff-tree signoff-change
+
+signoff-tree: signoff-tree-run own-tree
+	$(MAKE) --no-print-directory check-ir $(TREE_CHECK_ARGS)
+
+signoff-change: signoff-change-run own-change
+	$(MAKE) --no-print-directory check-ir $(CHANGE_CHECK_ARGS)
+
+signoff-tree-run: final views | $(WRAP_BUILD)/patch/patch.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+own-tree: final views | $(WRAP_BUILD)/patch/patch.odb
+	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD)/final/final.odb SCAN_DB=$(BUILD)/final/final.odb
+	$(MAKE) --no-print-directory check-own OWN_CHECKS="$(filter-out check-ir,$(OWN_CHECKS))" $(TREE_CHECK_ARGS)
+
+signoff-change-run: wrap-final wrap-views | signoff-tree-run
+	signoff run $(WRAP_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+own-change: wrap-final wrap-views | own-tree
+	$(MAKE) --no-print-directory check-targets BUILD_DIR=$(WRAP_BUILD) CHECK_DB=$(WRAP_BUILD)/final/final.odb SCAN_DB=$(WRAP_BUILD)/final/final.odb
+	$(MAKE) --no-print-directory check-own OWN_CHECKS="$(filter-out check-ir,$(OWN_CHECKS))" $(CHANGE_CHECK_ARGS)
+
+.PHONY: signoff-tree signoff-change signoff-tree-run signoff-change-run own-tree own-change
 
 # Feed points for the sign-off configuration's power sources
 bumps: $(BUILD)/floorplan/floorplan.odb
@@ -262,16 +230,19 @@ check-tests: $(BUILD)/floorplan/floorplan.odb
 	$(OPENROAD) $(FLOW_DIR)/check_tests.tcl 2>&1 | tee $(BUILD)/check_tests.log | grep -E '^(PASS|FAIL|[0-9]+ passed)'; exit $${PIPESTATUS[0]}
 
 # Floorplan, pin, scan and layer targets on CHECK_DB, and the chains of a
-# stitched database when SCAN_DB names one
-CHECK_DB ?= $(BUILD)/place/place.odb
+# stitched database when SCAN_DB names one. CHECK_BUILD is the build folder
+# whose synthesis holds the flow's settings.
+CHECK_DB ?=
 SCAN_DB ?=
+CHECK_BUILD ?= $(BUILD)
 CHECKS_DIR := $(CURDIR)/build/checks
-CHECK_ENV := env FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD) CHECKS_DIR=$(CHECKS_DIR)
+CHECK_ENV := env FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(CHECK_BUILD) CHECKS_DIR=$(CHECKS_DIR)
 CHECK_TOOL := openroad -no_init -no_splash -exit -threads 4
 
 check-targets:
+	test -n "$(CHECK_DB)"
 	mkdir -p $(CHECKS_DIR)
-	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) SCAN_DB=$(SCAN_DB) $(CHECK_TOOL) $(FLOW_DIR)/check_targets.tcl 2>&1 | tee $(CHECKS_DIR)/check_targets.log; exit $${PIPESTATUS[0]}
+	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) SCAN_DB=$(SCAN_DB) $(CHECK_TOOL) $(FLOW_DIR)/check_targets.tcl 2>&1 | tee $(CHECKS_DIR)/check_targets$(CHECK_TAG).log; exit $${PIPESTATUS[0]}
 
 check-chains:
 	mkdir -p $(CHECKS_DIR)
@@ -279,14 +250,16 @@ check-chains:
 
 # Each target check against broken copies of CHECK_DB
 check-targets-tests:
+	test -n "$(CHECK_DB)"
 	mkdir -p $(CHECKS_DIR)
 	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) $(CHECK_TOOL) $(FLOW_DIR)/check_targets_tests.tcl 2>&1 | tee $(CHECKS_DIR)/check_targets_tests.log | grep -E '^(PASS|FAIL|[0-9]+ passed)'; exit $${PIPESTATUS[0]}
 
 # Hold cells of HOLD_DB by the paths they sit on, and the scan hops by clock
 # leaf and gate. The SPEF beside the database is used when there is one.
-HOLD_DB ?= $(BUILD)/final/final.odb
+HOLD_DB ?=
 
 hold-classes:
+	test -n "$(HOLD_DB)"
 	mkdir -p $(CHECKS_DIR)
 	$(CHECK_ENV) HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(wildcard $(basename $(HOLD_DB)).spef) NUM_CORES=4 $(CHECK_TOOL) $(FLOW_DIR)/hold_classes.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/hold_classes.log | awk '/^class /{shown = 1} shown || /^Error|ERROR/'; exit $${PIPESTATUS[0]}
@@ -294,16 +267,15 @@ hold-classes:
 .PHONY: hold-classes
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views
 
 # Continuous integration
-# The function checks run beside the flow, and the early sign-off and the
-# target checks then run side by side on the globally placed database. Signoff
-# takes 6 jobs beside the flow's 8 threads, and the later pair 12 threads, to
-# stay within the machine's 15 cores. Every step writes its own log, which is
-# printed when the step fails.
-SIGNOFF_CONFIG := signoff/drumlin_rast.toml
-CI_STEPS := ci-model ci-function ci-flow ci-early ci-targets
+# The function checks of both designs run beside the tree's flow, and the
+# early sign-off and the target checks then run side by side on the globally
+# placed database. Signoff takes 6 jobs beside the flow's 8 threads, and the
+# later pair 12 threads, to stay within the machine's 15 cores. Every step
+# writes its own log, which is printed when the step fails.
+CI_STEPS := ci-model ci-function ci-change-model ci-change-function ci-flow ci-early ci-targets
 CI_LOGS := $(CURDIR)/build/ci
 CI_JOBS := 6
 CI_DB := $(BUILD)/place/global.odb
@@ -318,7 +290,7 @@ ci:
 	    echo "CI $$step: $$result ($$((SECONDS - start)) s)"; \
 	  done; \
 	}; \
-	run_steps ci-model ci-function & function_steps=$$!; \
+	run_steps ci-model ci-function ci-change-model ci-change-function & function_steps=$$!; \
 	run_steps ci-flow; \
 	wait $$function_steps; \
 	run_steps ci-early & run_steps ci-targets & wait; \
@@ -340,6 +312,12 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(CI_JOBS)
 
+ci-change-model: wrap-copy
+	python3 $(WRAP)/model/test_model.py
+
+ci-change-function: wrap-copy
+	signoff run $(WRAP_CONFIG) --only lock,design,bench --out build/signoff/change_function -j $(CI_JOBS)
+
 # CI stops at global placement, whose script holds the constraints, macros and
 # supplies to the same checks as the later stages.
 ci-flow:
@@ -351,39 +329,55 @@ ci-early:
 ci-targets:
 	$(MAKE) --no-print-directory check-targets check-targets-tests CHECK_DB=$(CI_DB)
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-targets
+.PHONY: ci ci-model ci-function ci-change-model ci-change-function ci-flow ci-early ci-targets
 
-# Own checks of the targets that signoff does not measure, on OWN_DB. Each
-# prints PASS or FAIL with its figure, and fails when it cannot run.
-OWN_DIR := $(CURDIR)/build/own
-OWN_DB ?= $(BUILD)/final/final.odb
-SCAN_CHAINS ?= $(PATCH_DIR)/chains.txt
-SIGNOFF_REPORT ?= build/signoff/drumlin_rast/report.json
-BIST_NETLIST ?= $(BUILD)/final/final.v
+# Own checks of the targets that signoff does not measure. Each prints PASS
+# or FAIL with its figure, and fails when it cannot run. Each takes the
+# design's files as arguments: OWN_DB, SCAN_CHAINS, SYNTH_NETLIST,
+# BIST_NETLIST, OWN_VIEWS (with VIEWS_LEF where the abstract lies elsewhere),
+# SIGNOFF_REPORT, and OWN_DIR for its work.
 OWN_CHECKS := check-scan-shift check-reset-x check-slvt check-clocks check-ir check-views check-bist
+OWN_DIR ?=
+OWN_DB ?=
+SCAN_CHAINS ?=
+SYNTH_NETLIST ?=
+BIST_NETLIST ?=
+OWN_VIEWS ?=
+VIEWS_LEF ?=
+SIGNOFF_REPORT ?=
+need = $(if $($(1)),,$(error $(1) must name the design's file for $@))
+
+TREE_CHECK_ARGS := OWN_DIR=$(CURDIR)/build/own/drumlin_rast OWN_DB=$(BUILD)/final/final.odb \
+  SCAN_CHAINS=$(BUILD)/scan/chains.txt SYNTH_NETLIST=$(BUILD)/synth/1_2_yosys.v BIST_NETLIST=$(BUILD)/final/final.v \
+  OWN_VIEWS=views SIGNOFF_REPORT=build/signoff/drumlin_rast/report.json
 
 check-scan-shift:
+	$(call need,OWN_DIR)$(call need,OWN_DB)$(call need,SCAN_CHAINS)
 	python3 flow/scan_shift.py --database $(OWN_DB) --chains $(SCAN_CHAINS) --work $(OWN_DIR)/scan_shift
 
 check-reset-x:
-	python3 flow/reset_xcheck.py --netlist $(BUILD)/synth/1_2_yosys.v --work $(OWN_DIR)/xcheck/run
+	$(call need,OWN_DIR)$(call need,SYNTH_NETLIST)
+	python3 flow/reset_xcheck.py --netlist $(SYNTH_NETLIST) --work $(OWN_DIR)/xcheck/run
 
 check-slvt:
+	$(call need,OWN_DB)
 	CHECK_DB=$(OWN_DB) openroad -no_init -no_splash -exit -threads 4 flow/check_slvt.tcl
 
 check-clocks:
+	$(call need,OWN_DIR)$(call need,OWN_DB)
 	python3 flow/check_clocks.py --database $(OWN_DB) --work $(OWN_DIR)/clocks
 
 check-ir:
+	$(call need,SIGNOFF_REPORT)
 	python3 flow/check_ir.py --report $(SIGNOFF_REPORT)
 
-# The committed hand-off abstract and models unless OWN_VIEWS names others
-OWN_VIEWS ?= views
-
+# The committed hand-off abstract and models
 check-views:
-	VIEWS=$(OWN_VIEWS) openroad -no_init -no_splash -exit -threads 4 flow/check_views.tcl
+	$(call need,OWN_VIEWS)
+	VIEWS=$(OWN_VIEWS) VIEWS_LEF=$(VIEWS_LEF) openroad -no_init -no_splash -exit -threads 4 flow/check_views.tcl
 
 check-bist:
+	$(call need,OWN_DIR)$(call need,BIST_NETLIST)
 	python3 flow/bist_netlist.py --netlist $(BIST_NETLIST) --work $(OWN_DIR)/bist
 
 # Each own check on a broken input, where it must fail for the stated reason
@@ -410,7 +404,7 @@ check-scan-shift-test:
 # The core reset is never asserted.
 check-reset-x-test:
 	mkdir -p $(OWN_TESTS)
-	$(call expect_failure,reset-x,'^  unknown edge_ready',python3 flow/reset_xcheck.py --netlist $(BUILD)/synth/1_2_yosys.v --skip-core-reset --work $(OWN_DIR)/xcheck/skip_reset)
+	$(call expect_failure,reset-x,'^  unknown edge_ready',python3 flow/reset_xcheck.py --netlist $(SYNTH_NETLIST) --skip-core-reset --work $(OWN_DIR)/xcheck/skip_reset)
 
 # LVT cells swapped for SLVT until 30% are SLVT
 check-slvt-test:
@@ -470,9 +464,7 @@ mutant-proofs:
 	python3 formal/mutants.py --out $(CURDIR)/build/formal
 	python3 formal/prove.py --out $(CURDIR)/build/formal
 
-# Bench runs against mutants of the release 1.1 wrap lines, after a control
-# run on the unmutated RTL
-wrap-mutants:
-	python3 formal/wrap_mutants.py --out $(CURDIR)/build/formal
+.PHONY: mutant-proofs
 
-.PHONY: mutant-proofs wrap-mutants
+# Release 1.1, the wrapped-coverage change, on the tree's 1.0 database
+include eco/wrap.mk

@@ -84,8 +84,8 @@ def plant_stuck_bit(text, number, address, bit, value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default=str(REPOSITORY / "build/flow/final/final.v"))
-    parser.add_argument("--work", default=str(REPOSITORY / "build/own/bist"))
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--work", help="folder for the simulation; needed unless --plant-to is given")
     parser.add_argument("--stuck", type=stuck_macro, help="macro, by name or BIST_FAIL bit, that gets a stuck bit")
     parser.add_argument("--stuck-address", type=int, default=90)
     parser.add_argument("--stuck-bit", type=int, default=45)
@@ -93,6 +93,8 @@ def main():
     parser.add_argument("--plant-to", help="write the netlist with the stuck macro and its model here, and simulate nothing")
     parser.add_argument("--timeout", type=int, default=1500, help="seconds for the simulation")
     args = parser.parse_args()
+    if not args.plant_to and not args.work:
+        parser.error("--work is needed unless --plant-to is given")
     start = time.monotonic()
 
     try:

@@ -89,9 +89,9 @@ def spread(registers):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--database", default=str(REPOSITORY / "build/flow/final/final.odb"))
+    parser.add_argument("--database", required=True)
     parser.add_argument("--spef", help="extracted wires, by default the .spef beside the database if there is one")
-    parser.add_argument("--work", default=str(REPOSITORY / "build/own/clocks"))
+    parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4, help="openroad sessions at once, one thread each")
     args = parser.parse_args()
     work = pathlib.Path(args.work)

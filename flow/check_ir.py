@@ -39,7 +39,7 @@ def rail_drops(report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", default=str(REPOSITORY / "build/signoff/drumlin_rast/report.json"))
+    parser.add_argument("--report", required=True)
     parser.add_argument("--limits", default=str(REPOSITORY / "signoff/drumlin_rast.limits.toml"))
     args = parser.parse_args()
 

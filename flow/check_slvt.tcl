@@ -1,7 +1,10 @@
 # SLVT share of the standard cells in a database
 source [file join [file dirname [file normalize [info script]]] target_checks.tcl]
 
-set database [setting CHECK_DB [file join $repository build flow final final.odb]]
+set database [setting CHECK_DB ""]
+if {$database eq ""} {
+  error "check_slvt: CHECK_DB must name the database"
+}
 set slvt_limit 0.28
 
 # Logic cells of every kind count, clock, hold and tie cells included. Taps

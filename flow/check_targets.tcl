@@ -3,7 +3,10 @@ source [file join [file dirname [file normalize [info script]]] target_checks.tc
 
 set flow_dir [setting FLOW_DIR [file join $repository flow]]
 set build_dir [setting BUILD_DIR [file join $repository build flow]]
-set database [setting CHECK_DB [file join $build_dir place place.odb]]
+set database [setting CHECK_DB ""]
+if {$database eq ""} {
+  error "check_targets: CHECK_DB must name the database"
+}
 set scan_database [setting SCAN_DB ""]
 
 set checks {outline utilization bank_macros queue_macros keepouts pin_sides scan_flops signal_layers power_layers routing_setting}

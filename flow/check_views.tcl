@@ -1,6 +1,11 @@
 # Ports, directions, sides and timing arcs of the hand-off abstract and models
 set repository [file dirname [file dirname [file normalize [info script]]]]
-set views [file normalize [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : [file join $repository views]}]]
+if {![info exists ::env(VIEWS)] || $::env(VIEWS) eq ""} {
+  error "check_views: VIEWS must name the folder of the Liberty models"
+}
+set views [file normalize $::env(VIEWS)]
+# The abstract is in VIEWS unless VIEWS_LEF names it.
+set lef [expr {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF) ne "" ? [file normalize $::env(VIEWS_LEF)] : [file join $views drumlin_rast.lef]}]
 set tech_lef [file join $::env(FLOW_HOME) platforms asap7 lef asap7_tech_1x_201209.lef]
 set supply_layer M9
 
@@ -160,8 +165,8 @@ proc check_lef {path} {
   return [list $problems $figure]
 }
 
-lassign [check_lef [file join $views drumlin_rast.lef]] problems figure
-verdict views_lef $problems "$figure, $views"
+lassign [check_lef $lef] problems figure
+verdict views_lef $problems "$figure, $lef"
 
 # Timing models
 proc check_model {corner path} {

@@ -27,8 +27,8 @@ def run(command, log, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default=str(REPOSITORY / "build/flow/synth/1_2_yosys.v"))
-    parser.add_argument("--work", default=str(REPOSITORY / "build/own/xcheck/run"))
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--work", required=True)
     parser.add_argument("--skip-core-reset", action="store_true", help="leave rst_n high from the start, for the failure test")
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()

@@ -71,9 +71,9 @@ def delay_of(observed, pattern, chain):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--database", default=str(REPOSITORY / "build/flow/final/final.odb"))
-    parser.add_argument("--chains", default=str(REPOSITORY / "build/flow/patch/chains.txt"))
-    parser.add_argument("--work", default=str(REPOSITORY / "build/own/scan_shift"))
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4, help="simulations at once, one thread each")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each simulation")

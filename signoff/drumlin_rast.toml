@@ -1,4 +1,5 @@
-# Sign-off configuration of drumlin_rast; the limits file is the specification's.
+# Sign-off configuration of drumlin_rast, release 1.0 as the tree builds it;
+# the limits file is the specification's.
 include = ["signoff/drumlin_rast.limits.toml", "flow/bumps.toml"]
 design = "design.json"
 
@@ -6,15 +7,6 @@ design = "design.json"
 synth = "build/flow/synth/1_2_yosys.v"
 odb = "build/flow/final/final.odb"
 gds = "build/flow/final/final.gds"
-
-# Release 1.1 is an engineering change on the release 1.0 layout, which make
-# base rebuilds at the 1.0 commit. The patch adds cells only; its three new
-# registers join clock leaves of the 1.0 tree.
-[frozen]
-start = "build/base/build/flow/final/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config_ring.wrapped_flag*", "u_config_ring.status_data[30]*", "u_config_ring.status_shadow[30]*"]
-reason = "the release 1.1 status bit COVERAGE_WRAPPED adds a sticky flag and its status and shadow bits, each a new register on an existing ungated leaf of the 1.0 tree"
 
 [[mode]]
 name = "func"
@@ -96,29 +88,29 @@ built = "build/flow/views/drumlin_rast_*.lib"
 [[fault]]
 name = "view_arc_dropped"
 build = '''sed -i '/pin("gray_valid")/,/^    }/{/timing()/,/^      }/d}' views/drumlin_rast_SS.lib'''
-command = "make check-views"
+command = "make check-views OWN_VIEWS=views"
 says = "FAIL views_SS: gray_valid has no arc"
 
 [[fault]]
 name = "slvt_over_share"
 build = "env BREAK_FROM=build/flow/final/final.odb BREAK_FAULT=slvt BREAK_TO=build/flow/final/final.odb openroad -no_init -no_splash -exit -threads 4 flow/break_database.tcl"
-command = "make check-slvt"
+command = "make check-slvt OWN_DB=build/flow/final/final.odb"
 says = "FAIL slvt_share: above 28%"
 needs = ["build/flow/final/final.odb"]
 
 [[fault]]
 name = "scan_chain_skips_flop"
-build = "env BREAK_FROM=build/flow/final/final.odb BREAK_FAULT=chain BREAK_TO=build/flow/final/final.odb BREAK_CHAINS=build/flow/patch/chains.txt openroad -no_init -no_splash -exit -threads 4 flow/break_database.tcl"
-command = "make check-scan-shift"
+build = "env BREAK_FROM=build/flow/final/final.odb BREAK_FAULT=chain BREAK_TO=build/flow/final/final.odb BREAK_CHAINS=build/flow/scan/chains.txt openroad -no_init -no_splash -exit -threads 4 flow/break_database.tcl"
+command = "make check-scan-shift OWN_DIR=build/own/drumlin_rast OWN_DB=build/flow/final/final.odb SCAN_CHAINS=build/flow/scan/chains.txt"
 says = "FAIL chain 5 "
-needs = ["build/flow/final/final.odb", "build/flow/patch/chains.txt"]
+needs = ["build/flow/final/final.odb", "build/flow/scan/chains.txt"]
 release = true
 
 # The core reset synchronizer never sees rst_n.
 [[fault]]
 name = "core_reset_unconnected"
 build = '''sed -i "s/[.]RESETN(rst_n)/.RESETN(1'b1)/" build/flow/synth/1_2_yosys.v'''
-command = "make check-reset-x"
+command = "make check-reset-x OWN_DIR=build/own/drumlin_rast SYNTH_NETLIST=build/flow/synth/1_2_yosys.v"
 says = "unknown edge_ready"
 needs = ["build/flow/synth/1_2_yosys.v"]
 release = true
@@ -135,7 +127,7 @@ says = "FAIL ir_margin"
 # Memory BIST, started and read through the ring, must flag that macro alone.
 [[fault]]
 name = "bist_stuck_bit"
-build = "python3 flow/bist_netlist.py --stuck 6 --plant-to build/flow/final/final.v"
-command = "make check-bist"
+build = "python3 flow/bist_netlist.py --netlist build/flow/final/final.v --stuck 6 --plant-to build/flow/final/final.v"
+command = "make check-bist OWN_DIR=build/own/drumlin_rast BIST_NETLIST=build/flow/final/final.v"
 says = "FAIL bist_netlist: 1 of 10 macros fails: macro 6 g_bank"
 needs = ["build/flow/final/final.v"]
