@@ -182,6 +182,9 @@ views: $(BUILD)/views/drumlin_rast_FF.lib
 check-chain-list: $(BUILD)/scan/scan.odb
 	$(OPENROAD) $(FLOW_DIR)/chain_list_tests.tcl 2>&1 | tee $(BUILD)/scan/chain_list_tests.log | grep -E '^(check_chain_list|PASS|FAIL)'; exit $${PIPESTATUS[0]}
 
+# Release 1.1, the wrapped-coverage change, on the tree's 1.0 database
+include eco/wrap.mk
+
 # Sign-off of both designs
 # make signoff builds the tree's design and the change to GDS and views, runs
 # both sign-off configurations with --record, and runs the project's own
@@ -216,7 +219,7 @@ signoff-change-run: wrap-final wrap-views | signoff-tree-run
 	signoff run $(WRAP_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 own-change: wrap-final wrap-views | own-tree
-	$(MAKE) --no-print-directory check-targets BUILD_DIR=$(WRAP_BUILD) CHECK_DB=$(WRAP_BUILD)/final/final.odb SCAN_DB=$(WRAP_BUILD)/final/final.odb
+	$(MAKE) --no-print-directory check-targets CHECK_BUILD=$(WRAP_BUILD) CHECK_TAG=_wrap CHECK_DB=$(WRAP_BUILD)/final/final.odb SCAN_DB=$(WRAP_BUILD)/final/final.odb
 	$(MAKE) --no-print-directory check-own OWN_CHECKS="$(filter-out check-ir,$(OWN_CHECKS))" $(CHANGE_CHECK_ARGS)
 
 .PHONY: signoff-tree signoff-change signoff-tree-run signoff-change-run own-tree own-change
@@ -380,9 +383,10 @@ check-bist:
 	$(call need,OWN_DIR)$(call need,BIST_NETLIST)
 	python3 flow/bist_netlist.py --netlist $(BIST_NETLIST) --work $(OWN_DIR)/bist
 
-# Each own check on a broken input, where it must fail for the stated reason
-OWN_TESTS := $(OWN_DIR)/tests
-BREAK := env BREAK_CHAINS=$(SCAN_CHAINS) openroad -no_init -no_splash -exit -threads 4 flow/break_database.tcl
+# Each own check on a broken input, where it must fail for the stated reason,
+# with the same arguments
+OWN_TESTS = $(OWN_DIR)/tests
+BREAK = env BREAK_CHAINS=$(SCAN_CHAINS) openroad -no_init -no_splash -exit -threads 4 flow/break_database.tcl
 OWN_CHECK_TESTS := $(addsuffix -test,$(OWN_CHECKS))
 
 define expect_failure
@@ -432,8 +436,8 @@ check-ir-test:
 check-views-test:
 	rm -rf $(OWN_TESTS)/views_arc $(OWN_TESTS)/views_cut
 	mkdir -p $(OWN_TESTS)/views_arc $(OWN_TESTS)/views_cut
-	cp $(OWN_VIEWS)/drumlin_rast.lef $(OWN_VIEWS)/drumlin_rast_*.lib $(OWN_TESTS)/views_arc
-	cp $(OWN_VIEWS)/drumlin_rast.lef $(OWN_VIEWS)/drumlin_rast_*.lib $(OWN_TESTS)/views_cut
+	cp $(or $(VIEWS_LEF),$(OWN_VIEWS)/drumlin_rast.lef) $(OWN_VIEWS)/drumlin_rast_*.lib $(OWN_TESTS)/views_arc
+	cp $(or $(VIEWS_LEF),$(OWN_VIEWS)/drumlin_rast.lef) $(OWN_VIEWS)/drumlin_rast_*.lib $(OWN_TESTS)/views_cut
 	sed -i '/pin("gray_valid")/,/^    }/{/timing()/,/^      }/d}' $(OWN_TESTS)/views_arc/drumlin_rast_SS.lib
 	head -c 60000 $(OWN_VIEWS)/drumlin_rast_FF.lib > $(OWN_TESTS)/views_cut/drumlin_rast_FF.lib
 	$(call expect_failure,views-arc,'^FAIL views_SS: gray_valid has no arc',env VIEWS=$(OWN_TESTS)/views_arc openroad -no_init -no_splash -exit -threads 4 flow/check_views.tcl)
@@ -465,6 +469,3 @@ mutant-proofs:
 	python3 formal/prove.py --out $(CURDIR)/build/formal
 
 .PHONY: mutant-proofs
-
-# Release 1.1, the wrapped-coverage change, on the tree's 1.0 database
-include eco/wrap.mk

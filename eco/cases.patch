@@ -1,3 +1,8 @@
+Release 1.1 case generator
+
+The generator records the wrap in the tile table and writes the directed
+cases of tags 8 to 15.
+
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
 index 7f052cd..710e70e 100644
 --- a/tests/gen_cases.py

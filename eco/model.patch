@@ -1,3 +1,9 @@
+Release 1.1 reference model and its tests
+
+The model quantizes a coverage of -4096 or below as full coverage and reports
+the wrap, and the test of eight overlapping squares now expects full print
+and the flag.
+
 diff --git a/model/drumlin_model.py b/model/drumlin_model.py
 index 3b5104f..0f34447 100755
 --- a/model/drumlin_model.py

@@ -327,7 +327,7 @@ def main():
         # A term that no net gives exactly is built from the nets that do: the
         # XOR of two adder nets, else a ripple from the highest exact carry.
         local = {}
-        for net in candidates:
+        for net in sorted(candidates):
             if net in values and net not in past:
                 local.setdefault(values[net], []).append(net)
         listed = sorted(local.items(), key=lambda item: item[1][0])

@@ -1,3 +1,11 @@
+Release 1.1 RTL: wrapped coverage
+
+Each row quantizer reads a coverage of -4096 or below as out of range and
+quantizes it as full coverage, with a wrap strobe qualified by a valid pixel.
+The core keeps a sticky COVERAGE_WRAPPED flag beside DOSE_SATURATED, which is
+the highest bit of the status register and of the ring's status shadow and
+reads at ring bit 261.
+
 diff --git a/rtl/config_ring.sv b/rtl/config_ring.sv
 index ea64e35..36cc5a0 100644
 --- a/rtl/config_ring.sv

@@ -1,8 +1,14 @@
-diff --git a/tb/drumlin_tb.sv b/tb/drumlin_tb.sv
-index d4607e5..e3d3849 100644
+Release 1.1 testbench: the wrap cases
+
+The directed test gains tags 8 to 15: overlaps that read in range or clamp,
+out-of-range tiles of 8, 15 and 24 full-dose squares and of up-traced ones, a
+wrap in the rows of each row quantizer, and one in the last pixel of the last
+tile. The status reads check bit 261. The bench reads its cases from the
+tree that holds it, so that the change's copy reads its own.
+
 --- a/tb/drumlin_tb.sv
 +++ b/tb/drumlin_tb.sv
-@@ -15,6 +15,10 @@ module drumlin_tb;
+@@ -15,6 +15,10 @@
    localparam real RING_PERIOD_NS = 10.0;
    localparam int CLEAR_CYCLES = 256;
  
@@ -13,7 +19,7 @@ index d4607e5..e3d3849 100644
    // Ports
    logic         clk;
    logic         rst_n;
-@@ -266,6 +270,7 @@ module drumlin_tb;
+@@ -266,6 +270,7 @@
    int  tiles_since_reset;
    bit  sticky_clamped;
    bit  sticky_saturated;
@@ -21,7 +27,7 @@ index d4607e5..e3d3849 100644
  
    function automatic logic [63:0] expected_word(input int t, input int c, input int w);
      return exp_mem[(tile_block(t) + c) * WORDS_PER_TILE + w];
-@@ -333,6 +338,9 @@ module drumlin_tb;
+@@ -333,6 +338,9 @@
            if ((tile_flags(t) & 2) != 0) begin
              sticky_saturated = 1'b1;
            end
@@ -31,7 +37,7 @@ index d4607e5..e3d3849 100644
            tiles_out++;
            tiles_since_reset++;
            sb_word = 0;
-@@ -352,6 +360,7 @@ module drumlin_tb;
+@@ -352,6 +360,7 @@
      tiles_since_reset = 0;
      sticky_clamped = 1'b0;
      sticky_saturated = 1'b0;
@@ -39,7 +45,7 @@ index d4607e5..e3d3849 100644
    endtask
  
    task automatic wait_drained(input longint limit, input string what);
-@@ -570,6 +579,7 @@ module drumlin_tb;
+@@ -570,6 +579,7 @@
    bit           rd_bist_refused;
    bit           rd_clamped;
    bit           rd_saturated;
@@ -47,7 +53,7 @@ index d4607e5..e3d3849 100644
    logic [9:0]   rd_bist_fail;
    logic [15:0]  rd_tile_count;
  
-@@ -585,10 +595,11 @@ module drumlin_tb;
+@@ -585,10 +595,11 @@
      rd_bist_refused = sr[RING_BIST_REFUSED];
      rd_clamped = sr[RING_COORD_CLAMPED];
      rd_saturated = sr[RING_DOSE_SATURATED];
@@ -61,7 +67,7 @@ index d4607e5..e3d3849 100644
    endtask
  
    // Status against the scoreboard; the snapshot may be 8 ring periods old, so wait first.
-@@ -606,6 +617,9 @@ module drumlin_tb;
+@@ -606,6 +617,9 @@
      if (rd_saturated !== sticky_saturated) begin
        fail($sformatf("%s: DOSE_SATURATED %0b, expected %0b", what, rd_saturated, sticky_saturated));
      end
@@ -71,7 +77,7 @@ index d4607e5..e3d3849 100644
      if (rd_bist_fail !== 10'd0) begin
        fail($sformatf("%s: BIST_FAIL %03h", what, rd_bist_fail));
      end
-@@ -680,6 +694,16 @@ module drumlin_tb;
+@@ -680,6 +694,16 @@
      rst_n = 1'b1;
    endtask
  
@@ -88,7 +94,21 @@ index d4607e5..e3d3849 100644
    // Abort the driver and forget the output in flight once the core is in reset
    task automatic abort_driver();
      drv_abort = 1'b1;
-@@ -891,6 +915,32 @@ module drumlin_tb;
+@@ -693,8 +717,12 @@
+ 
+   task automatic load_case(input string name);
+     string base;
++    string bench_file;
+     logic [127:0] head;
+-    base = {"tests/cases/", name};
++    // Cases lie in tests/cases of the tree that holds this bench, which for
++    // the change is its patched copy under build/.
++    bench_file = `__FILE__;
++    base = {bench_file.substr(0, bench_file.len() - 17), "tests/cases/", name};
+     $readmemh({base, ".tile"}, tile_mem);
+     $readmemh({base, ".rec"}, rec_mem);
+     $readmemh({base, ".cfg"}, cfg_mem);
+@@ -891,6 +919,32 @@
      end
      wait_drained(80000, "directed");
      check_status("directed end");
@@ -121,7 +141,7 @@ index d4607e5..e3d3849 100644
    endtask
  
    // Configuration switch. A tile is sent only after the previous tile's output has
-@@ -1188,6 +1238,32 @@ module drumlin_tb;
+@@ -1188,6 +1242,32 @@
      wait_drained(20000, "after the ring resets");
      check_status("after the ring resets");
  
@@ -154,7 +174,7 @@ index d4607e5..e3d3849 100644
      // Ring reset held over the reload after a core reset: defaults arrive after it
      @(negedge ring_clk);
      ring_rst_n = 1'b0;
-@@ -1499,6 +1575,7 @@ module drumlin_tb;
+@@ -1499,6 +1579,7 @@
      tiles_since_reset = 0;
      sticky_clamped = 1'b0;
      sticky_saturated = 1'b0;

@@ -125,3 +125,9 @@ wrap-picture:
 # on the patched copy
 wrap-mutants: wrap-copy
 	python3 $(ECO_DIR)/wrap_mutants.py --tree $(WRAP) --out $(CURDIR)/build/formal
+
+# The change's final DEF and netlist against those of the release 1.1 build
+wrap-check:
+	grep -v '^#' $(CURDIR)/runs/release-1.1.sha256 | (cd $(WRAP_BUILD)/final && sha256sum --check --strict)
+
+.PHONY: wrap-check

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bench runs against mutants of the release 1.1 coverage wrap lines."""
+"""Bench runs against mutants of the release 1.1 coverage wrap lines, in the patched copy of the tree."""
 
 import argparse
 import json
@@ -14,8 +14,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
-DESIGN = REPOSITORY / "design.json"
-SIGNOFF_CONFIG = REPOSITORY / "signoff" / "drumlin_rast.toml"
+DESIGN = REPOSITORY / "eco" / "design.json"
+SIGNOFF_CONFIG = REPOSITORY / "signoff" / "drumlin_rast_wrap.toml"
 MAX_JOBS = 4
 BUILD_TIMEOUT = 900
 
@@ -105,7 +105,7 @@ def models(macro_models):
     return "\n".join(lines)
 
 
-def settings():
+def settings(tree):
     design = json.loads(DESIGN.read_text())
     bench = design["bench"]
     if design.get("defines") or bench.get("defines"):
@@ -121,7 +121,13 @@ def settings():
         if not shutil.which(tool):
             fail(f"{tool} not found")
 
+    rtl_prefix = str((tree / "rtl").relative_to(REPOSITORY))
+    outside = [path for path in design["files"] if not path.startswith(rtl_prefix + "/")]
+    if outside:
+        fail(f"{DESIGN.name} names RTL outside {rtl_prefix}: {', '.join(outside)}")
+
     return {
+        "rtl_prefix": rtl_prefix,
         "files": design["files"],
         "inc": design["inc"] + bench["inc"],
         "bench_top": bench["top"],
@@ -156,9 +162,10 @@ def build(folder, setup, make_jobs):
     """None when the bench is built, else the reason."""
     rtl = folder / "rtl"
     (folder / "models.sv").write_text(models(setup["models"]))
+    prefix = setup["rtl_prefix"]
 
     def place(path):
-        return rtl / Path(path).relative_to("rtl") if path.startswith("rtl/") else REPOSITORY / path
+        return rtl / Path(path).relative_to(prefix) if path.startswith(prefix + "/") else REPOSITORY / path
 
     includes = []
     for path in setup["bench_files"]:
@@ -228,6 +235,7 @@ def run(folder, setup, plusargs):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--tree", type=Path, required=True, help="the patched copy of the tree (make wrap-copy)")
     parser.add_argument("--out", type=Path, default=REPOSITORY / "build" / "formal")
     parser.add_argument("--run", dest="runs", action="append",
                         help=f"plusargs of one bench run, as in design.json (default {' and '.join(RUNS)})")
@@ -238,7 +246,10 @@ def main():
         fail(f"--jobs must be from 1 to {MAX_JOBS}")
 
     start = time.monotonic()
-    setup = settings()
+    tree = Path(os.path.abspath(arguments.tree))
+    if not (tree / "patched").exists():
+        fail(f"{tree} is not a patched copy; make wrap-copy writes it")
+    setup = settings(tree)
     work = arguments.out.resolve() / "wrap_mutants"
     if work.exists():
         shutil.rmtree(work)
@@ -248,7 +259,7 @@ def main():
     # during the check cannot reach some mutants and not others.
     control = work / "control"
     control.mkdir()
-    shutil.copytree(REPOSITORY / "rtl", control / "rtl")
+    shutil.copytree(tree / "rtl", control / "rtl")
 
     names = [name for name, _, _, _ in MUTANTS]
     if len(set(names)) != len(names):

@@ -1,4 +1,4 @@
-# Release 1.1 patch on the 1.0 final database
+# Netlist patch on a routed database, from a plan of new cells and moved pins
 source [file join $::env(FLOW_DIR) setup_corners.tcl]
 source [file join $::env(FLOW_DIR) report_corners.tcl]
 set out $::env(PATCH_OUT)
