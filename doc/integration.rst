@@ -357,9 +357,9 @@ tools therefore need the chain list. The flow writes it at the scan stage into
 ``build/flow/scan/chains.txt``, one flop per line with its chain, position,
 clock and instance name as in the netlist, and the final stage checks the list
 against the final database. In release 1.1 the patch adds three flops and
-writes the list that matches the final database into
-``build/flow/patch/chains.txt``: chains 0 to 6 then hold 1,969 or 1,970 flops
-and chain 7 holds 835.
+writes the list that matches its final database into
+``build/wrap/build/flow/patch/chains.txt``: chains 0 to 6 then hold 1,969 or
+1,970 flops and chain 7 holds 835.
 
 For the whole scan test ``test_mode`` is high, which releases both reset
 synchronizers. ``scan_en`` is high to shift and low to capture, and it also
@@ -370,8 +370,10 @@ database, following the chain list.
 Views
 -----
 
-``make views`` writes the hand-off views of the final database
-(``build/flow/final/final.odb``) into ``build/flow/views/``:
+``make views`` writes the hand-off views of the tree's final database
+(``build/flow/final/final.odb``, release 1.0) into ``build/flow/views/``, and
+``make wrap-views`` those of the change's (release 1.1) into
+``build/wrap/build/flow/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -402,13 +404,17 @@ session for each view (SS in both modes, TT and FF in functional mode),
 because a model written with several corners loaded takes the slow delays into
 the fast view. ``make signoff`` builds the views as well.
 
-The abstract and the three timing models are committed in ``views/``, each
-with a first line that names the script that wrote it. Sign-off requires the
-committed copies to equal a fresh build, with Liberty figures within 1%.
+The abstract and the three timing models of release 1.0 are committed in
+``views/``, and the timing models of release 1.1 in ``eco/views/``, each with a
+first line that names the script that wrote it. Release 1.1 keeps the 1.0
+abstract, and its sign-off requires its rebuilt LEF to equal ``views/``.
+Sign-off requires the committed copies to equal a fresh build, with Liberty
+figures within 1%.
 ``make check-views`` checks them against the port table of the interface
 document: names, directions and edges of the pins, supply pins on M9 only,
 obstructions on all layers up to M9, a clean read of each model, and the arcs
-that each kind of port needs. ``OWN_VIEWS`` points it at another folder, and
+that each kind of port needs. ``OWN_VIEWS`` names the folder of the models
+and ``VIEWS_LEF`` the abstract where it lies elsewhere, and
 ``make check-views-test`` shows it failing on a model without the
 ``gray_valid`` arc and on a model cut short.
 
@@ -425,11 +431,28 @@ the release 1.0 one, and the three Liberty models are rebuilt (worst setup
 at SS +12.6 ps inside the block, against +19.4 ps in release 1.0). The
 integration changes are the new status bit above and the new chain list.
 
-To rebuild release 1.1, run ``make signoff`` in a clean clone. It first runs
-``make base``, which rebuilds release 1.0 at commit 00b1c30 in its own
-worktree and build folder (``build/base``), and then makes the patch on that
-database. Release 1.0 remains buildable on its own: check out 00b1c30 and run
-``make signoff`` there.
+The tree holds release 1.0, and the change lives in ``eco/``. Its RTL,
+testbench, model and case-generator edits are four patch files
+(``eco/rtl.patch``, ``eco/testbench.patch``, ``eco/model.patch`` and
+``eco/cases.patch``), next to the patch plan, the change's design file, its
+committed Liberty models (``eco/views/``) and its make rules
+(``eco/wrap.mk``). ``make wrap-copy`` copies ``rtl/``, ``tb/``, ``model/``
+and ``tests/`` to ``build/wrap``, applies the patches there with ``patch
+-p1`` and generates the cases again. The new RTL is synthesized from that
+copy, and the patch, eco and final stages run in ``build/wrap/build/flow`` on
+the tree's own 1.0 final database, which ``make base-check`` first compares
+with the digests of the signed-off 1.0 DEF and netlist
+(``runs/release-1.0.sha256``). ``make wrap-final`` and ``make wrap-views``
+give the change's GDS and views, and ``make wrap-check`` compares its final
+DEF and netlist with those of the release 1.1 build
+(``runs/release-1.1.sha256``).
+
+The two designs have their own sign-off configurations.
+``signoff/drumlin_rast.toml`` signs off the tree's 1.0 build, and
+``signoff/drumlin_rast_wrap.toml`` the change, with the same limits, a
+``[frozen]`` table whose start is the tree's 1.0 final database, and goals of
+no start cell moved or removed and at most 175 cells added, the bound in the
+patch plan's report. ``make signoff`` builds both and runs both.
 
 Open items
 ----------

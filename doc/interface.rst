@@ -6,6 +6,9 @@ and in its register ring, in enough detail to verify the block from it. The
 arithmetic that turns edge records into gray levels is given exactly, so that
 the reference model and the RTL agree bit for bit.
 
+It describes release 1.1. Release 1.0 differs only in the quantizer's reading
+of coverage and in one status bit, as given at the end.
+
 Ports
 -----
 
@@ -578,3 +581,12 @@ Where requests meet
        offers it, and otherwise the reload brings the same holding registers
    * - Updates of one pixel from several edges
      - summed modulo 2\ :sup:`16`, in any order, with the same result
+
+Release 1.0
+-----------
+
+Release 1.0 clamps every negative coverage reading to 0, so a pixel that
+reads -4096 or below prints level 0 and carries the error of coverage 0.
+It has no ``COVERAGE_WRAPPED``, and ring bit 261 is reserved and reads 0.
+Every other port, register, bit and rule in this document is the same in both
+releases.

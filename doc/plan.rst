@@ -483,17 +483,23 @@ Release 1.1 engineering change
 Release 1.1 reaches the block as an engineering change on the release 1.0
 layout. Ports, pins and their order, the outline, the placement of every
 1.0 cell and the clock tree stay as they are, and new cells go into free
-sites. ``make base`` rebuilds the 1.0 final database from commit 00b1c30 at
-8 threads, in a worktree and build folder of its own (``build/base``), so
-that the start of the change is a database that the 1.0 flow made and not a
-copy. The sign-off's frozen comparison starts from that database.
+sites. The tree keeps the frozen 1.0 RTL, testbench and scripts, so ``make
+final`` rebuilds the 1.0 final database from the checkout's own files at 8
+threads, and ``make base-check`` shows it to be the signed-off 1.0 design by
+the digests of its DEF and netlist. The start of the change is therefore a
+database that the 1.0 flow made and not a copy, and the change's frozen
+comparison starts from it. The change's RTL and test edits are patches in
+``eco/`` that make applies to a copy of the tree under ``build/wrap``, and
+the change has a sign-off configuration of its own
+(``signoff/drumlin_rast_wrap.toml``) while the block's configuration goes on
+signing off the 1.0 build.
 
 No tool computes a functional patch, and copying the fan-in cones of the
 changed registers from the new synthesis would rebuild the quantizer's first
 stage: a reading of -32768 changes every ``limit`` and ``pixel_coverage`` bit
 of its row, so those cones hold the coverage adder, the clamp, the 15
 threshold subtractors and the sweep's threshold select. The patch is made at
-the clamp select instead. ``flow/patch_plan.py`` simulates the 1.0 netlist on
+the clamp select instead. ``eco/patch_plan.py`` simulates the 1.0 netlist on
 2,048 random register states, with each quantizer's coverage steered to the
 readings that matter (-32768, -4096, -4095, 4096 and the like), and finds
 each quantizer's nets by their values:
@@ -540,7 +546,10 @@ logic looks. One net matched the OR of coverage bits 11 to 0 in every
 sample, yet was wrong at a reading of -3456, where the 1.0 clamp never reads
 it. The plan therefore has Z3 prove each borrowed net (and each XOR of two
 nets, carry and status signal) exact for every register state, and builds a
-term from proven nets when no net gives it.
+term from proven nets when no net gives it. Candidate nets are taken in
+name order, so that the plan is the same on every run. The plan's report
+ends with a bound on the cells that the change may add: the planned cells
+and two hold buffers on each scan hop that a new flop makes, 175 in all.
 
 ``flow/patch.tcl`` takes the fillers out, locks every start cell, makes the
 change, legalizes the new cells into free sites and fails when a start cell

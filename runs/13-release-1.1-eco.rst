@@ -14,6 +14,12 @@ ad290f5 before the first patch, to 3e453d0 for the patch that was kept, and
 to a8b7ef1, which adds the views of this build, for ``make signoff``, which
 found every stage up to date and ran the sign-off and the project's checks.
 
+This record names the make targets of its time. From runs/14 the tree holds
+release 1.0 and the change lives in ``eco/``: ``make final`` builds the 1.0
+database that ``make base`` built here, and ``make wrap-patch``,
+``wrap-trial``, ``wrap-first-stage`` and ``wrap-picture`` stand for ``make
+patch``, ``eco-trial``, ``first-stage`` and ``patch-picture``.
+
 The 1.0 start
 -------------
 
@@ -236,9 +242,13 @@ The worst setup path is ``g_row[1]`` ``limit[77]``, from the sweep's
 ``px_row_start`` through the coverage adder and a subtractor. It holds no
 patch cell, but one of its nets, the carry into coverage bit 11
 (``_038687_``), also feeds a tap buffer, and it lost 9.2 ps against the 1.0
-database. The pictures are ``runs/final.png`` and
-``runs/patch.png`` (the patched region, its cells in black), and the drop
-maps ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``.
+database. The layout picture is ``runs/final.png``, and the drop maps are
+``runs/ir_VDD.png`` and ``runs/ir_VSS.png``. The patched region follows,
+with the patch's cells in black beside the row quantizers and the register
+ring (window 120 to 240 um by 20 to 90 um).
+
+.. image:: patch.png
+   :alt: patched region of the release 1.1 layout
 
 Findings R15 to R19
 -------------------
