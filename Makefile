@@ -196,29 +196,37 @@ include eco/wrap.mk
 # it ends, and the tree's views beside the patch plan and the patch. The
 # tree's sign-off and own checks start once the patch is routed, beside the
 # change's eco and final stages; the eco stage routes only when it repairs.
+# The change's sign-off and own checks start after the tree's sign-off run,
+# so that the two sign-off runs do not overlap.
 SIGNOFF_CONFIG := signoff/drumlin_rast.toml
 SIGNOFF_JOBS := 6
 
 signoff:
 	$(MAKE) --no-print-directory -k -j4 signoff-tree signoff-change
 
+# A sign-off run keeps its exit status in a file and lets the next step
+# start, so that a failure of one design stops neither the other design nor
+# the own checks; the design's last step then fails on it.
 signoff-tree: signoff-tree-run own-tree
 	$(MAKE) --no-print-directory check-ir $(TREE_CHECK_ARGS)
+	test "$$(cat build/signoff/drumlin_rast.status)" = 0
 
 signoff-change: signoff-change-run own-change
 	$(MAKE) --no-print-directory check-ir $(CHANGE_CHECK_ARGS)
+	test "$$(cat build/signoff/drumlin_rast_wrap.status)" = 0
 
 signoff-tree-run: final views | $(WRAP_BUILD)/patch/patch.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; echo $$? > build/signoff/drumlin_rast.status
 
 own-tree: final views | $(WRAP_BUILD)/patch/patch.odb
 	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD)/final/final.odb SCAN_DB=$(BUILD)/final/final.odb
 	$(MAKE) --no-print-directory check-own OWN_CHECKS="$(filter-out check-ir,$(OWN_CHECKS))" $(TREE_CHECK_ARGS)
 
 signoff-change-run: wrap-final wrap-views | signoff-tree-run
-	signoff run $(WRAP_CONFIG) -j $(SIGNOFF_JOBS) --record
+	signoff run $(WRAP_CONFIG) -j $(SIGNOFF_JOBS) --record; echo $$? > build/signoff/drumlin_rast_wrap.status
 
-own-change: wrap-final wrap-views | own-tree
+own-change: wrap-final wrap-views | signoff-tree-run
 	$(MAKE) --no-print-directory check-targets CHECK_BUILD=$(WRAP_BUILD) CHECK_TAG=_wrap CHECK_DB=$(WRAP_BUILD)/final/final.odb SCAN_DB=$(WRAP_BUILD)/final/final.odb
 	$(MAKE) --no-print-directory check-own OWN_CHECKS="$(filter-out check-ir,$(OWN_CHECKS))" $(CHANGE_CHECK_ARGS)
 
