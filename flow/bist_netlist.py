@@ -107,7 +107,7 @@ def main():
         check_macros(macro_instances(text))
 
         # Stuck bit
-        work = pathlib.Path(args.work)
+        work = pathlib.Path(args.work) if args.work else None
         extra = []
         if args.stuck is not None:
             text, model = plant_stuck_bit(text, args.stuck, args.stuck_address, args.stuck_bit, args.stuck_value)
