@@ -206,14 +206,19 @@ signoff:
 
 # A sign-off run keeps its exit status in a file and lets the next step
 # start, so that a failure of one design stops neither the other design nor
-# the own checks; the design's last step then fails on it.
-signoff-tree: signoff-tree-run own-tree
-	$(MAKE) --no-print-directory check-ir $(TREE_CHECK_ARGS)
+# the own checks; the design's last step then fails on it. The IR margin
+# reads the run's report, and runs whatever the other own checks give.
+signoff-tree: ir-tree own-tree
 	test "$$(cat build/signoff/drumlin_rast.status)" = 0
 
-signoff-change: signoff-change-run own-change
-	$(MAKE) --no-print-directory check-ir $(CHANGE_CHECK_ARGS)
+signoff-change: ir-change own-change
 	test "$$(cat build/signoff/drumlin_rast_wrap.status)" = 0
+
+ir-tree: signoff-tree-run
+	$(MAKE) --no-print-directory check-ir $(TREE_CHECK_ARGS)
+
+ir-change: signoff-change-run
+	$(MAKE) --no-print-directory check-ir $(CHANGE_CHECK_ARGS)
 
 signoff-tree-run: final views | $(WRAP_BUILD)/patch/patch.odb
 	mkdir -p build/signoff
@@ -230,7 +235,7 @@ own-change: wrap-final wrap-views | signoff-tree-run
 	$(MAKE) --no-print-directory check-targets CHECK_BUILD=$(WRAP_BUILD) CHECK_TAG=_wrap CHECK_DB=$(WRAP_BUILD)/final/final.odb SCAN_DB=$(WRAP_BUILD)/final/final.odb
 	$(MAKE) --no-print-directory check-own OWN_CHECKS="$(filter-out check-ir,$(OWN_CHECKS))" $(CHANGE_CHECK_ARGS)
 
-.PHONY: signoff-tree signoff-change signoff-tree-run signoff-change-run own-tree own-change
+.PHONY: signoff-tree signoff-change signoff-tree-run signoff-change-run ir-tree ir-change own-tree own-change
 
 # Feed points for the sign-off configuration's power sources
 bumps: $(BUILD)/floorplan/floorplan.odb
