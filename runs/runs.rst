@@ -315,3 +315,21 @@ clocks until the clock tree exists. Area is the core area.
      - 46,294
      - 13-release-1.1-eco
 
+   * - release 1.1.1, tree (``signoff/drumlin_rast.toml``): release 1.0 rebuilt from the tree (80915da)
+     - GDS, views, sign-off and own checks; DEF and netlist equal release 1.0's
+     - +19.4 (signoff, func, SS)
+     - 0
+     - +6.33 at FF (signoff)
+     - 0
+     - SIGNOFF PASS at 80915da and in the release run at 3816612 (6 of 6 faults, record 22 of 22)
+     - 46,294
+     - 14-release-1.1.1
+   * - release 1.1.1, change (``signoff/drumlin_rast_wrap.toml``): release 1.1 rebuilt on the tree's database (80915da)
+     - patch, eco, GDS, views, sign-off and own checks; DEF and netlist equal release 1.1's
+     - +12.6 (signoff, func, SS)
+     - 0
+     - +6.35 at FF (signoff)
+     - 0
+     - SIGNOFF PASS at 80915da and in the release run at 3816612 (5 of 5 faults, record 22 of 22); frozen 7 of 7, 167 cells added
+     - 46,294
+     - 14-release-1.1.1
