@@ -28,6 +28,7 @@ RING_BIST_DONE = 257
 RING_BIST_REFUSED = 258
 RING_COORD_CLAMPED = 259
 RING_DOSE_SATURATED = 260
+RING_COVERAGE_WRAPPED = 261
 RING_BIST_FAIL = 262
 RING_TILE_COUNT = 272
 
@@ -263,19 +264,37 @@ def buffer_words(cover, area):
 
 # Sweep and gray output
 
-def quantize_row(cover_row, area_row, thresholds=DEFAULT_THRESHOLDS):
+def clamp_coverage(reading):
+    """Return (coverage, wrapped) for a signed 16-bit coverage reading.
+
+    Readings from -4095 to -1 come from rounding and clamp to 0. A reading of
+    -4096 or below is out of range and is quantized as full coverage.
+    """
+    if reading <= -FULL_DOSE:
+        return FULL_DOSE, True
+    return clamp(reading, 0, FULL_DOSE), False
+
+
+def sweep_row(cover_row, area_row, thresholds=DEFAULT_THRESHOLDS):
+    """Return (levels, wrapped) of one row."""
     ordered = sorted(thresholds)
     running = 0
     error = 0
     levels = []
+    wrapped_any = False
     for x in range(TILE_PIXELS):
-        coverage = to_signed16(running + area_row[x])
-        value = clamp(coverage, 0, FULL_DOSE) + error
+        coverage, wrapped = clamp_coverage(to_signed16(running + area_row[x]))
+        wrapped_any |= wrapped
+        value = coverage + error
         level = bisect_right(ordered, value)
         error = clamp(value - NOMINAL[level], ERROR_MIN, ERROR_MAX)
         running = (running + cover_row[x]) & 0xFFFF
         levels.append(level)
-    return levels
+    return levels, wrapped_any
+
+
+def quantize_row(cover_row, area_row, thresholds=DEFAULT_THRESHOLDS):
+    return sweep_row(cover_row, area_row, thresholds)[0]
 
 
 def gray_word_order():
@@ -318,6 +337,7 @@ def unpack_gray(words):
 class Status:
     coord_clamped: bool = False
     dose_saturated: bool = False
+    coverage_wrapped: bool = False
     tile_count: int = 0
     bist_done: bool = False
     bist_refused: bool = False
@@ -329,6 +349,7 @@ class Status:
                 | int(self.bist_refused) << RING_BIST_REFUSED
                 | int(self.coord_clamped) << RING_COORD_CLAMPED
                 | int(self.dose_saturated) << RING_DOSE_SATURATED
+                | int(self.coverage_wrapped) << RING_COVERAGE_WRAPPED
                 | (self.bist_fail & 0x3FF) << RING_BIST_FAIL
                 | (self.tile_count & 0xFFFF) << RING_TILE_COUNT)
 
@@ -349,6 +370,7 @@ class TileResult:
     dose_saturated: bool
     dropped: int
     edges: int
+    coverage_wrapped: bool = False
     status: Status = None
 
     def gray_last(self, word_index):
@@ -395,12 +417,14 @@ def rasterize_tile(records, config=DEFAULT_CONFIG, index=0, keep_pieces=True):
             if keep_pieces:
                 pieces.append((c, r, piece_cover, piece_area))
 
-    levels = [quantize_row(cover[y], area[y], config.thresholds) for y in range(TILE_PIXELS)]
+    rows = [sweep_row(cover[y], area[y], config.thresholds) for y in range(TILE_PIXELS)]
+    levels = [row_levels for row_levels, _ in rows]
     return TileResult(index=index, buffer_set=index & 1, config=config,
                       records=[record_int(r) for r in records], levels=levels,
                       gray_words=pack_gray(levels), updates=updates, cover=cover, area=area,
                       pieces=pieces, coord_clamped=clamped_any, dose_saturated=saturated_any,
-                      dropped=dropped, edges=edges)
+                      dropped=dropped, edges=edges,
+                      coverage_wrapped=any(wrapped for _, wrapped in rows))
 
 
 def split_tiles(records, keep_open=False):
@@ -443,6 +467,7 @@ class Core:
         self.tiles += 1
         self.status.coord_clamped |= result.coord_clamped
         self.status.dose_saturated |= result.dose_saturated
+        self.status.coverage_wrapped |= result.coverage_wrapped
         self.status.tile_count = (self.status.tile_count + 1) & 0xFFFF
         result.status = Status(**vars(self.status))
         return result
@@ -500,6 +525,7 @@ def ring_decode(sr):
         "bist_refused": sr >> RING_BIST_REFUSED & 1,
         "coord_clamped": sr >> RING_COORD_CLAMPED & 1,
         "dose_saturated": sr >> RING_DOSE_SATURATED & 1,
+        "coverage_wrapped": sr >> RING_COVERAGE_WRAPPED & 1,
         "bist_fail": sr >> RING_BIST_FAIL & 0x3FF,
         "tile_count": sr >> RING_TILE_COUNT & 0xFFFF,
     }
@@ -734,7 +760,8 @@ def _command_run(args):
         print(f"tile {result.index} set {result.buffer_set} edges {result.edges} "
               f"dropped {result.dropped} updates {result.updates} "
               f"coord_clamped {int(result.coord_clamped)} "
-              f"dose_saturated {int(result.dose_saturated)}")
+              f"dose_saturated {int(result.dose_saturated)} "
+              f"coverage_wrapped {int(result.coverage_wrapped)}")
         if args.levels:
             print(_format_levels(result.levels))
         if args.words:
@@ -746,7 +773,8 @@ def _command_run(args):
     if results:
         status = results[-1].status
         print(f"status coord_clamped {int(status.coord_clamped)} "
-              f"dose_saturated {int(status.dose_saturated)} tile_count {status.tile_count}")
+              f"dose_saturated {int(status.dose_saturated)} "
+              f"coverage_wrapped {int(status.coverage_wrapped)} tile_count {status.tile_count}")
     return 0
 
 

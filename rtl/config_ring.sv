@@ -30,6 +30,7 @@ module config_ring
   input  logic         bist_refused,
   input  logic         coord_clamped,
   input  logic         dose_saturated,
+  input  logic         coverage_wrapped,
   input  logic         tile_sent
 );
 
@@ -38,7 +39,7 @@ module config_ring
   // ring_clk domain
   logic [287:0] shift_reg;
   logic [256:0] hold;
-  logic [29:0]  status_shadow;
+  logic [30:0]  status_shadow;
   logic         transfer_want;
   logic         transfer_req;
   logic         transfer_launch;
@@ -54,11 +55,12 @@ module config_ring
   logic         reload_req;
   logic         status_req;
   logic         status_ack_seen;
-  logic [29:0]  status_live;
-  logic [29:0]  status_data;
+  logic [30:0]  status_live;
+  logic [30:0]  status_data;
   logic         refused_flag;
   logic         clamped_flag;
   logic         saturated_flag;
+  logic         wrapped_flag;
   logic [15:0]  tile_count;
 
   // shift register
@@ -66,7 +68,7 @@ module config_ring
     if (ring_rst) begin
       shift_reg <= {31'd0, HOLD_DEFAULT};
     end else if (ring_capture) begin
-      shift_reg <= {status_shadow[29:4], 1'b0, status_shadow[3:0], 1'b0, hold[255:0]};
+      shift_reg <= {status_shadow[29:4], status_shadow[30], status_shadow[3:0], 1'b0, hold[255:0]};
     end else if (ring_shift) begin
       shift_reg <= {ring_in, shift_reg[287:1]};
     end
@@ -137,7 +139,7 @@ module config_ring
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      status_shadow <= 30'd0;
+      status_shadow <= 31'd0;
     end else if (status_ack) begin
       status_shadow <= status_data;
     end
@@ -202,18 +204,22 @@ module config_ring
       refused_flag <= 1'b0;
       clamped_flag <= 1'b0;
       saturated_flag <= 1'b0;
+      wrapped_flag <= 1'b0;
       tile_count <= 16'd0;
     end else begin
       refused_flag <= refused_flag | bist_refused;
       clamped_flag <= clamped_flag | coord_clamped;
       saturated_flag <= saturated_flag | dose_saturated;
+      wrapped_flag <= wrapped_flag | coverage_wrapped;
       if (tile_sent) begin
         tile_count <= tile_count + 16'd1;
       end
     end
   end
 
-  assign status_live = {tile_count, bist_fail, saturated_flag, clamped_flag, refused_flag, bist_done};
+  // The wrap flag is appended as the highest index, so the other bits keep
+  // their places; the ring's capture puts it at bit 261.
+  assign status_live = {wrapped_flag, tile_count, bist_fail, saturated_flag, clamped_flag, refused_flag, bist_done};
 
   // status handshake toward the ring
   sync_2ff u_status_ack_sync (

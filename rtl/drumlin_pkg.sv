@@ -41,6 +41,7 @@ package drumlin_pkg;
   parameter int RING_BIST_REFUSED = 258;
   parameter int RING_COORD_CLAMPED = 259;
   parameter int RING_DOSE_SATURATED = 260;
+  parameter int RING_COVERAGE_WRAPPED = 261;
   parameter int RING_BIST_FAIL = 262;
   parameter int RING_TILE_COUNT = 272;
 

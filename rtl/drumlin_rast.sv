@@ -68,6 +68,7 @@ module drumlin_rast
   logic         bist_refused;
   logic         coord_clamped;
   logic         dose_saturated;
+  logic         coverage_wrapped;
   logic         tile_sent;
 
   config_ring u_config_ring (
@@ -91,6 +92,7 @@ module drumlin_rast
     .bist_refused   (bist_refused),
     .coord_clamped  (coord_clamped),
     .dose_saturated (dose_saturated),
+    .coverage_wrapped (coverage_wrapped),
     .tile_sent      (tile_sent)
   );
 
@@ -428,6 +430,7 @@ module drumlin_rast
   // row quantizers, row 4g + j on quantizer j
   logic [3:0]             lvl_valid;
   logic [3:0][3:0]        lvl;
+  logic [3:0]             row_wrapped;
 
   for (genvar j = 0; j < 4; j++) begin : g_row
     row_quantizer u_row_quantizer (
@@ -440,9 +443,12 @@ module drumlin_rast
       .px_area      (px_area[j]),
       .thresholds   (px_thresholds),
       .lvl_valid    (lvl_valid[j]),
-      .lvl          (lvl[j])
+      .lvl          (lvl[j]),
+      .coverage_wrapped (row_wrapped[j])
     );
   end
+
+  assign coverage_wrapped = |row_wrapped;
 
   // gray output
   logic pack_valid;

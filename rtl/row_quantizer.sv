@@ -4,6 +4,11 @@
 // threshold, so the carry loop in the second stage compares the carried error
 // directly against those limits. The new error is formed for all 16 levels in
 // parallel with the compares and picked by the level count.
+//
+// Coverage is read as a signed 16-bit number. A reading of -4096 or below is
+// out of range (the running sum wrapped): the pixel is quantized as full
+// coverage and the wrap strobe reports it. Readings from -4095 to -1 come
+// from rounding and clamp to 0.
 module row_quantizer
   import drumlin_pkg::*;
 (
@@ -16,7 +21,8 @@ module row_quantizer
   input  logic [15:0]  px_area,
   input  logic [239:0] thresholds,
   output logic         lvl_valid,
-  output logic [3:0]   lvl
+  output logic [3:0]   lvl,
+  output logic         coverage_wrapped
 );
 
   logic gclk;
@@ -26,6 +32,7 @@ module row_quantizer
   logic [15:0] sum_base;
   logic [15:0] coverage;
   logic [12:0] coverage_clamped;
+  logic        out_of_range;
   logic [239:0] limit_next;
 
   logic        pixel_valid;
@@ -53,9 +60,14 @@ module row_quantizer
   assign sum_base = px_row_start ? 16'd0 : cover_sum;
   assign coverage = sum_base + px_area;
 
+  // -4096 or below: bit 15 set, and bits 14 to 12 not all set or bits 11 to 0
+  // all clear. Written on the bits, so that -32768 cannot overflow it.
+  assign out_of_range = coverage[15] & (~&coverage[14:12] | ~|coverage[11:0]);
+  assign coverage_wrapped = px_valid & out_of_range;
+
   always_comb begin
     if (coverage[15]) begin
-      coverage_clamped = 13'd0;
+      coverage_clamped = out_of_range ? 13'd4096 : 13'd0;
     end else if (coverage[14:0] > 15'd4096) begin
       coverage_clamped = 13'd4096;
     end else begin

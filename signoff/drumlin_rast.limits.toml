@@ -114,8 +114,15 @@ min = 0.9
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 1024
-# Outline fixed at RTL freeze from 56% utilization (standard cells of the
-# scan-inserted netlist and the ten macros over the core): die 268.92 x 179.28 um.
+
+# Release 2.0, the compact derivative: the outline that 56% utilization
+# gives at its RTL freeze, at most 5% below release 1.0's 48,212 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 48212
+max = 45800
+
+# Release 2.0: peak-workload power 5% of release 1.0's 39.0 mW of
+# standard-cell power below its 108.4 mW; the macro part does not move.
+[[goal]]
+figure = "power_mw"
+max = 106.5

@@ -1,4 +1,4 @@
-# Sign-off configuration of drumlin_rast, release 1.0 as the tree builds it;
+# Sign-off configuration of drumlin_rast as the tree builds it;
 # the limits file is the specification's.
 include = ["signoff/drumlin_rast.limits.toml", "flow/bumps.toml"]
 design = "design.json"

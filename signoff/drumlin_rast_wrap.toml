@@ -1,151 +1,0 @@
-# Sign-off configuration of release 1.1, the wrapped-coverage change on the
-# release 1.0 layout; the limits file is the specification's. make wrap-copy
-# writes the patched copy of the tree under build/wrap, and its build folder
-# is build/wrap/build/flow.
-include = ["signoff/drumlin_rast.limits.toml", "flow/bumps.toml"]
-design = "eco/design.json"
-
-[files]
-synth = "build/wrap/build/flow/synth/1_2_yosys.v"
-odb = "build/wrap/build/flow/final/final.odb"
-gds = "build/wrap/build/flow/final/final.gds"
-
-# The start is the tree's 1.0 final database. The patch adds cells only; its
-# three new registers join clock leaves of the 1.0 tree.
-[frozen]
-start = "build/flow/final/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config_ring.wrapped_flag*", "u_config_ring.status_data[30]*", "u_config_ring.status_shadow[30]*"]
-reason = "the release 1.1 status bit COVERAGE_WRAPPED adds a sticky flag and its status and shadow bits, each a new register on an existing ungated leaf of the 1.0 tree"
-
-# No start cell moves or goes, and the cells added stay within the bound in
-# the patch plan's report (build/wrap/build/flow/patch/plan.rpt).
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 175
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
-
-# The kit's models OR a write into the old word; ours write plainly.
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/wrap/tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/wrap/tb/models/fakeram_256x64.v"]
-
-[power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
-
-# Scan chains are stitched after placement. The RTL declares the scan ports,
-# with scan_out tied low, so the layout rewires them.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched into the placed design; the RTL ties scan_out low and leaves scan_in unread"
-
-# Clock-domain crossings between ring_clk and clk
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset asserts at any time and is released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_ring.transfer_req*", "u_config_ring.transfer_ack*", "u_config_ring.reload_req*", "u_config_ring.status_req*", "u_config_ring.u_status_req_sync.q*"]
-reason = "level signals of the two four-phase handshakes, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_ring.transfer_data*", "u_config_ring.status_data*"]
-reason = "held words: the core loads the configuration in the cycle that the synchronized request first rises, and the ring loads status while the synchronized status request is high"
-
-# Bits 127:82 of an edge record are reserved and ignored.
-[[allow]]
-what = "unread_input"
-names = [
-  "edge_data[82]", "edge_data[83]", "edge_data[84]", "edge_data[85]",
-  "edge_data[86]", "edge_data[87]", "edge_data[88]", "edge_data[89]",
-  "edge_data[90]", "edge_data[91]", "edge_data[92]", "edge_data[93]",
-  "edge_data[94]", "edge_data[95]", "edge_data[96]", "edge_data[97]",
-  "edge_data[98]", "edge_data[99]", "edge_data[100]", "edge_data[101]",
-  "edge_data[102]", "edge_data[103]", "edge_data[104]", "edge_data[105]",
-  "edge_data[106]", "edge_data[107]", "edge_data[108]", "edge_data[109]",
-  "edge_data[110]", "edge_data[111]", "edge_data[112]", "edge_data[113]",
-  "edge_data[114]", "edge_data[115]", "edge_data[116]", "edge_data[117]",
-  "edge_data[118]", "edge_data[119]", "edge_data[120]", "edge_data[121]",
-  "edge_data[122]", "edge_data[123]", "edge_data[124]", "edge_data[125]",
-  "edge_data[126]", "edge_data[127]"
-]
-reason = "reserved bits of the edge record, which the specification says are ignored"
-
-# Hand-off views of the change, from its final database. The abstract must
-# equal release 1.0's.
-[[rebuilt]]
-committed = "views/drumlin_rast.lef"
-built = "build/wrap/build/flow/views/drumlin_rast.lef"
-
-[[rebuilt]]
-committed = "eco/views/drumlin_rast_*.lib"
-built = "build/wrap/build/flow/views/drumlin_rast_*.lib"
-
-# Faults of the own checks that need the change's build
-
-[[fault]]
-name = "view_arc_dropped"
-build = '''sed -i '/pin("gray_valid")/,/^    }/{/timing()/,/^      }/d}' eco/views/drumlin_rast_SS.lib'''
-command = "make check-views OWN_VIEWS=eco/views VIEWS_LEF=views/drumlin_rast.lef"
-says = "FAIL views_SS: gray_valid has no arc"
-
-[[fault]]
-name = "slvt_over_share"
-build = "env BREAK_FROM=build/wrap/build/flow/final/final.odb BREAK_FAULT=slvt BREAK_TO=build/wrap/build/flow/final/final.odb openroad -no_init -no_splash -exit -threads 4 flow/break_database.tcl"
-command = "make check-slvt OWN_DB=build/wrap/build/flow/final/final.odb"
-says = "FAIL slvt_share: above 28%"
-needs = ["build/wrap/build/flow/final/final.odb"]
-
-[[fault]]
-name = "scan_chain_skips_flop"
-build = "env BREAK_FROM=build/wrap/build/flow/final/final.odb BREAK_FAULT=chain BREAK_TO=build/wrap/build/flow/final/final.odb BREAK_CHAINS=build/wrap/build/flow/patch/chains.txt openroad -no_init -no_splash -exit -threads 4 flow/break_database.tcl"
-command = "make check-scan-shift OWN_DIR=build/own/drumlin_rast_wrap OWN_DB=build/wrap/build/flow/final/final.odb SCAN_CHAINS=build/wrap/build/flow/patch/chains.txt"
-says = "FAIL chain 5 "
-needs = ["build/wrap/build/flow/final/final.odb", "build/wrap/build/flow/patch/chains.txt"]
-release = true
-
-# The core reset synchronizer of the new synthesis never sees rst_n.
-[[fault]]
-name = "core_reset_unconnected"
-build = '''sed -i "s/[.]RESETN(rst_n)/.RESETN(1'b1)/" build/wrap/build/flow/synth/1_2_yosys.v'''
-command = "make check-reset-x OWN_DIR=build/own/drumlin_rast_wrap SYNTH_NETLIST=build/wrap/build/flow/synth/1_2_yosys.v"
-says = "unknown edge_ready"
-needs = ["build/wrap/build/flow/synth/1_2_yosys.v"]
-release = true
-
-# One tile buffer macro of the change's final netlist reads bit 45 of word 90
-# as 1. Memory BIST, started and read through the ring, must flag that macro
-# alone.
-[[fault]]
-name = "bist_stuck_bit"
-build = "python3 flow/bist_netlist.py --netlist build/wrap/build/flow/final/final.v --stuck 6 --plant-to build/wrap/build/flow/final/final.v"
-command = "make check-bist OWN_DIR=build/own/drumlin_rast_wrap BIST_NETLIST=build/wrap/build/flow/final/final.v"
-says = "FAIL bist_netlist: 1 of 10 macros fails: macro 6 g_bank"
-needs = ["build/wrap/build/flow/final/final.v"]
