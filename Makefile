@@ -33,6 +33,22 @@ $(BUILD)/synth/1_2_yosys.v: $(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/sdc/f
 	$(OPENROAD) $(FLOW_DIR)/synth_report.tcl > $(BUILD)/synth/synth_report.log 2>&1
 	grep '^synth' $(BUILD)/synth/synth_report.log
 
+# Cells, flops, clock gates and area by unit. The flow's netlist is flat, so
+# the table comes from a second synthesis of the same RTL and settings that
+# keeps every module.
+UNITS := $(CURDIR)/build/units
+
+unit-area: $(UNITS)/unit_area.txt
+
+$(UNITS)/unit_area.txt: $(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/unit_area.py
+	rm -rf $(UNITS) && mkdir -p $(UNITS)
+	$(subst $(BUILD),$(UNITS),$(ORFS)) SYNTH_HIERARCHICAL=1 $(UNIT_SYNTH_ARGS) $(UNITS)/synth/1_2_yosys.v
+	python3 $(FLOW_DIR)/unit_area.py --stat $(UNITS)/synth/report/synth_stat.txt > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+.PHONY: unit-area
+
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl checks.tcl scan_replace.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl bumps.tcl)

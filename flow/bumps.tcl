@@ -1,10 +1,10 @@
 # Bump feed points for the sign-off power sources
-# Bump sites are 25 um from the die's lower-left corner and then every 50 um.
-# Every site whose centre lies over the die is a bump of the block, VDD where
-# the site's column and row indices add up to an even number, VSS elsewhere.
-# A bump feeds its net along the M9 straps under the part of its 16 um pad
-# that lies over the die, with a point every 2 um of strap that the pad
-# touches. The north row overhangs the die edge, so its pads are clipped.
+# The bump array keeps its 50 um pitch and is registered to the die: the
+# first site sits at the multiple of 6.25 um (the power mesh period) that
+# centres the array best, so every 16 um pad lies whole over the die. Every
+# such site is a bump of the block, VDD where the site's column and row
+# indices add up to an even number, VSS elsewhere. A bump feeds its net along
+# the M9 straps under its pad, with a point every 2 um of strap.
 proc strap_boxes {net layer} {
   set boxes {}
   foreach swire [$net getSWires] {
@@ -21,17 +21,23 @@ proc write_bump_sources {path} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
-  set first [expr {round(25 * $dbu)}]
   set pitch [expr {round(50 * $dbu)}]
   set half [expr {round(8 * $dbu)}]
   set step [expr {round(2 * $dbu)}]
+  set mesh [expr {round(6.25 * $dbu)}]
+  set columns [expr {([$die dx] - 2 * $half) / $pitch + 1}]
+  set rows [expr {([$die dy] - 2 * $half) / $pitch + 1}]
+  set first_x [expr {$mesh * round(([$die dx] - ($columns - 1) * $pitch) / 2.0 / $mesh)}]
+  set first_y [expr {$mesh * round(([$die dy] - ($rows - 1) * $pitch) / 2.0 / $mesh)}]
+  puts [format "bumps: %d columns from x %.3f, %d rows from y %.3f um" $columns \
+    [ord::dbu_to_microns $first_x] $rows [ord::dbu_to_microns $first_y]]
   set points {VDD {} VSS {}}
   set pads 0
   set problems {}
-  for {set column 0} {$first + $column * $pitch < [$die dx]} {incr column} {
-    for {set row 0} {$first + $row * $pitch < [$die dy]} {incr row} {
-      set x [expr {[$die xMin] + $first + $column * $pitch}]
-      set y [expr {[$die yMin] + $first + $row * $pitch}]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x [expr {[$die xMin] + $first_x + $column * $pitch}]
+      set y [expr {[$die yMin] + $first_y + $row * $pitch}]
       set name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
       set net [$block findNet $name]
 

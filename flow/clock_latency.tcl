@@ -43,12 +43,6 @@ if {$spef ne ""} {
 
 set ::clock_tree_built 1
 read_sdc [file join $flow_dir sdc $mode.sdc]
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
-# shift mode the gated registers would have no arrival. scan_en stays free
-# for this measurement, which changes no cell on a clock path.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 
 # Clock buffers and inverters of the tree
 set tree_cells 0

@@ -5,7 +5,7 @@
 # between them, above the 1.0 um that wide straps need. VDD lies at 3.125 and
 # VSS at 0 (mod 6.25) from the die origin, so two VDD straps pass under every
 # 16 um VDD pad and three VSS straps under every VSS pad (pads centred at
-# 25 + 50k). The stripe offset counts to the centre line.
+# multiples of 6.25 um, see bumps.tcl). The stripe offset counts to the centre line.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

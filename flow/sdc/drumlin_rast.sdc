@@ -31,10 +31,13 @@ set_timing_derate -early 0.90 -cell_delay [matched [get_lib_cells */fakeram_256x
 set_timing_derate -late 1.10 -cell_delay [matched [get_lib_cells */fakeram_256x64]]
 
 # Mode settings
-# Scan enable is low in func and high in shift, where the flops form chains.
-set_case_analysis $test_value [matched [get_ports scan_en]]
 # test_mode releases the reset synchronizers' outputs in shift only.
 set_case_analysis $test_value [matched [get_ports test_mode]]
+# Scan enable is held low in func. In shift it is an ordinary input at the
+# shift clock, so the switch between shift and capture is timed at 100 MHz.
+if {!$test_value} {
+  set_case_analysis 0 [matched [get_ports scan_en]]
+}
 
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [matched [all_inputs]]
