@@ -75,6 +75,17 @@ $(BUILD)/scan/scan.odb: $(BUILD)/place/place.odb $(addprefix $(FLOW_DIR)/,setup.
 	mkdir -p $(BUILD)/scan
 	$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl 2>&1 | tee $(BUILD)/scan/scan.log; exit $${PIPESTATUS[0]}
 
+# Placed timing at SS with the clock gates' insertion delay, on the stitched
+# database (GATE_INSERTION_PS is an estimate until the tree is built)
+TRIAL_DB ?= $(BUILD)/scan/scan.odb
+GATE_INSERTION_PS ?= 120
+
+gate-enables: $(TRIAL_DB) $(FLOW_DIR)/gate_enables.tcl
+	env TRIAL_DB=$(TRIAL_DB) GATE_INSERTION_PS=$(GATE_INSERTION_PS) $(OPENROAD) $(FLOW_DIR)/gate_enables.tcl 2>&1 \
+	  | tee $(BUILD)/scan/gate_enables.log; exit $${PIPESTATUS[0]}
+
+.PHONY: gate-enables
+
 CORNER_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup_corners.tcl report_corners.tcl)
 
 cts: $(BUILD)/cts/cts.odb
