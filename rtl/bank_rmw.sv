@@ -60,6 +60,17 @@ module bank_rmw (
   logic         sweep_read;
   logic         sweep_read_set;
 
+  logic         read_load;
+  logic         add_load;
+  logic         sum_load;
+  logic         sweep_load;
+  logic [1:0]   addr_load;
+  logic         read_clk;
+  logic         add_clk;
+  logic         sum_clk;
+  logic         sweep_clk;
+  logic [1:0]   addr_clk;
+
   // read and write phases
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -78,6 +89,41 @@ module bank_rmw (
     .gclk    (gclk)
   );
 
+  // Gates of the wide registers, straight from clk. Each enable is the whole
+  // load condition and implies the coarse enable, so no edge is added or lost.
+  assign read_load = phase & req_valid;
+  assign add_load = phase & read_valid;
+  assign sum_load = ~phase & add_valid;
+  assign sweep_load = phase & sweep_read;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_load),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  clock_gate u_add_gate (
+    .clk     (clk),
+    .enable  (add_load),
+    .scan_en (scan_en),
+    .gclk    (add_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (sum_load),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  clock_gate u_sweep_gate (
+    .clk     (clk),
+    .enable  (sweep_load),
+    .scan_en (scan_en),
+    .gclk    (sweep_clk)
+  );
+
   // request taken at the end of a write phase
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -91,14 +137,12 @@ module bank_rmw (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (phase && req_valid) begin
-      read_set <= req_set;
-      read_addr <= req_addr;
-      read_mask <= req_mask;
-      read_cover <= req_cover;
-      read_area <= req_area;
-    end
+  always_ff @(posedge read_clk) begin
+    read_set <= req_set;
+    read_addr <= req_addr;
+    read_mask <= req_mask;
+    read_cover <= req_cover;
+    read_area <= req_area;
   end
 
   always_ff @(posedge gclk) begin
@@ -128,13 +172,11 @@ module bank_rmw (
   end
 
   // read data or forwarded sum, with the addends
-  always_ff @(posedge gclk) begin
-    if (phase && read_valid) begin
-      add_set <= read_set;
-      add_addr <= read_addr;
-      add_addend <= read_addend;
-      add_data <= ({128{data_select[0]}} & mem_rdata[0]) | ({128{data_select[1]}} & mem_rdata[1]) | ({128{data_select[2]}} & sum);
-    end
+  always_ff @(posedge add_clk) begin
+    add_set <= read_set;
+    add_addr <= read_addr;
+    add_addend <= read_addend;
+    add_data <= ({128{data_select[0]}} & mem_rdata[0]) | ({128{data_select[1]}} & mem_rdata[1]) | ({128{data_select[2]}} & sum);
   end
 
   // pixel adders
@@ -144,17 +186,13 @@ module bank_rmw (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (!phase && add_valid) begin
-      sum <= add_sum;
-    end
+  always_ff @(posedge sum_clk) begin
+    sum <= add_sum;
   end
 
   // sweep read data
-  always_ff @(posedge gclk) begin
-    if (phase && sweep_read) begin
-      sw_rdata <= sweep_read_set ? mem_rdata[1] : mem_rdata[0];
-    end
+  always_ff @(posedge sweep_clk) begin
+    sw_rdata <= sweep_read_set ? mem_rdata[1] : mem_rdata[0];
   end
 
   // macro commands, reads for the read phase and writes for the write phase
@@ -178,13 +216,28 @@ module bank_rmw (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (phase && req_valid && (req_set == 1'(s))) begin
+  // macro addresses, one gate per set
+  for (genvar s = 0; s < 2; s++) begin : g_addr
+    logic request_hit;
+    logic sweep_hit;
+
+    assign request_hit = phase & req_valid & (req_set == 1'(s));
+    assign sweep_hit = phase & sw_valid & (sw_set == 1'(s));
+    assign addr_load[s] = request_hit | sweep_hit | (~phase & add_valid & (add_set == 1'(s)));
+
+    clock_gate u_addr_gate (
+      .clk     (clk),
+      .enable  (addr_load[s]),
+      .scan_en (scan_en),
+      .gclk    (addr_clk[s])
+    );
+
+    always_ff @(posedge addr_clk[s]) begin
+      if (request_hit) begin
         mem_addr[s] <= req_addr;
-      end else if (phase && sw_valid && (sw_set == 1'(s))) begin
+      end else if (sweep_hit) begin
         mem_addr[s] <= sw_addr;
-      end else if (!phase && add_valid && (add_set == 1'(s))) begin
+      end else begin
         mem_addr[s] <= add_addr;
       end
     end

@@ -9,6 +9,7 @@ module bank_xbar
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // lane updates
   input  logic [LANES-1:0]       upd_valid,
@@ -75,6 +76,12 @@ module bank_xbar
   logic [3:0][3:0]  flight_set;
   logic [1:0]       queued;
 
+  // register clocks
+  logic [LANES-1:0]                 key_clk;
+  logic [3:0][LANES-1:0][DEPTH-1:0] entry_clk;
+  logic                             select_clk;
+  logic                             flight_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= 1'b0;
@@ -105,11 +112,16 @@ module bank_xbar
   // An update links to the one before it in its queue when both hit the same
   // word. The lane's previous update is compared, which is that queue entry
   // whenever the keys match.
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (lane_push[l]) begin
-        last_key[l] <= lane_key[l];
-      end
+  for (genvar l = 0; l < LANES; l++) begin : g_key
+    clock_gate u_key_gate (
+      .clk     (clk),
+      .enable  (lane_push[l]),
+      .scan_en (scan_en),
+      .gclk    (key_clk[l])
+    );
+
+    always_ff @(posedge key_clk[l]) begin
+      last_key[l] <= lane_key[l];
     end
   end
 
@@ -122,18 +134,24 @@ module bank_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int e = 0; e < DEPTH; e++) begin
-          if (push[b][l] && (tail[b][l] == 2'(e))) begin
-            entry_set[b][l][e] <= upd_set[l];
-            entry_addr[b][l][e] <= {upd_y[l], upd_x[l][5:4]};
-            entry_pixel[b][l][e] <= upd_x[l][1:0];
-            entry_link[b][l][e] <= lane_link[l];
-            entry_cover[b][l][e] <= upd_cover[l];
-            entry_area[b][l][e] <= upd_area[l];
-          end
+  // one gate per queue entry
+  for (genvar b = 0; b < 4; b++) begin : g_queue
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        clock_gate u_entry_gate (
+          .clk     (clk),
+          .enable  (push[b][l] & (tail[b][l] == 2'(e))),
+          .scan_en (scan_en),
+          .gclk    (entry_clk[b][l][e])
+        );
+
+        always_ff @(posedge entry_clk[b][l][e]) begin
+          entry_set[b][l][e] <= upd_set[l];
+          entry_addr[b][l][e] <= {upd_y[l], upd_x[l][5:4]};
+          entry_pixel[b][l][e] <= upd_x[l][1:0];
+          entry_link[b][l][e] <= lane_link[l];
+          entry_cover[b][l][e] <= upd_cover[l];
+          entry_area[b][l][e] <= upd_area[l];
         end
       end
     end
@@ -226,15 +244,20 @@ module bank_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (~phase),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (!phase) begin
-        req_set[b] <= entry_set[b][grant_index[b]][head[b][grant_index[b]]];
-        req_addr[b] <= entry_addr[b][grant_index[b]][head[b][grant_index[b]]];
-        req_mask[b] <= take_mask[b][grant_index[b]];
-        granted[b] <= grant_index[b];
-        slot_entry[b] <= slot_entry_next[b];
-      end
+      req_set[b] <= entry_set[b][grant_index[b]][head[b][grant_index[b]]];
+      req_addr[b] <= entry_addr[b][grant_index[b]][head[b][grant_index[b]]];
+      req_mask[b] <= take_mask[b][grant_index[b]];
+      granted[b] <= grant_index[b];
+      slot_entry[b] <= slot_entry_next[b];
     end
   end
 
@@ -288,8 +311,21 @@ module bank_xbar
     end else begin
       for (int b = 0; b < 4; b++) begin
         flight_valid[b] <= {flight_valid[b][2:0], phase & req_valid[b]};
-        flight_set[b] <= {flight_set[b][2:0], req_set[b]};
       end
+    end
+  end
+
+  // The set tags hold through reset as before, so their gate closes on it.
+  clock_gate u_flight_gate (
+    .clk     (clk),
+    .enable  (~rst),
+    .scan_en (scan_en),
+    .gclk    (flight_clk)
+  );
+
+  always_ff @(posedge flight_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      flight_set[b] <= {flight_set[b][2:0], req_set[b]};
     end
   end
 

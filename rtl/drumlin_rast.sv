@@ -288,6 +288,7 @@ module drumlin_rast
   bank_xbar u_bank_xbar (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .upd_valid    (upd_valid),
     .upd_ready    (upd_ready),
     .upd_set      (upd_set),

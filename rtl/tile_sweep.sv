@@ -67,6 +67,12 @@ module tile_sweep (
 
   logic [3:0][31:0] bank_pixel;
 
+  logic [1:0]   threshold_clk;
+  logic         position_load;
+  logic         position_clk;
+  logic         read_clk;
+  logic         pixel_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= 1'b0;
@@ -85,11 +91,16 @@ module tile_sweep (
   );
 
   // thresholds of each set, latched at its tile start
-  always_ff @(posedge gclk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (tile_start && (tile_set == 1'(s))) begin
-        set_thresholds[s] <= tile_thresholds;
-      end
+  for (genvar s = 0; s < 2; s++) begin : g_set
+    clock_gate u_threshold_gate (
+      .clk     (clk),
+      .enable  (tile_start & (tile_set == 1'(s))),
+      .scan_en (scan_en),
+      .gclk    (threshold_clk[s])
+    );
+
+    always_ff @(posedge threshold_clk[s]) begin
+      set_thresholds[s] <= tile_thresholds;
     end
   end
 
@@ -113,7 +124,6 @@ module tile_sweep (
       busy <= 1'b0;
       running <= 1'b0;
       prime <= 2'd0;
-      position <= 10'd0;
       next_set <= 1'b0;
       current_set <= 1'b0;
       pending <= 2'b00;
@@ -130,17 +140,34 @@ module tile_sweep (
         current_set <= next_set;
         next_set <= ~next_set;
         prime <= 2'd3;
-        position <= 10'd0;
       end else if (prime != 2'd0) begin
         prime <= prime - 2'd1;
         running <= prime == 2'd1;
       end else if (advance) begin
-        position <= position + 10'd1;
         if (position == 10'd1023) begin
           busy <= 1'b0;
           running <= 1'b0;
         end
       end
+    end
+  end
+
+  // Reset joins the position gate's enable, so a reset is never lost. The
+  // advance term needs no busy term, since running is only ever set while busy.
+  assign position_load = rst | start | ((prime == 2'd0) & advance);
+
+  clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (position_load),
+    .scan_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (rst || start) begin
+      position <= 10'd0;
+    end else begin
+      position <= position + 10'd1;
     end
   end
 
@@ -153,14 +180,19 @@ module tile_sweep (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (start || read_next) begin
-      sw_set <= start ? next_set : current_set;
-      for (int b = 0; b < 4; b++) begin
-        logic [1:0] row;
-        row = 2'(b) - read_word[1:0];
-        sw_addr[b] <= {read_word[7:4], row, read_word[3:2]};
-      end
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (start | read_next),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    sw_set <= start ? next_set : current_set;
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] row;
+      row = 2'(b) - read_word[1:0];
+      sw_addr[b] <= {read_word[7:4], row, read_word[3:2]};
     end
   end
 
@@ -204,14 +236,19 @@ module tile_sweep (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (advance) begin
-      for (int j = 0; j < 4; j++) begin
-        logic [1:0] bank;
-        bank = 2'(j) + column[1:0];
-        px_cover[j] <= bank_pixel[bank][15:0];
-        px_area[j] <= bank_pixel[bank][31:16];
-      end
+  clock_gate u_pixel_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] bank;
+      bank = 2'(j) + column[1:0];
+      px_cover[j] <= bank_pixel[bank][15:0];
+      px_area[j] <= bank_pixel[bank][31:16];
     end
   end
 
