@@ -98,6 +98,32 @@ Pipeline and rates
 Update throughput is ``LANES``/2 per cycle when no two lanes need one bank at
 once.
 
+Slope divider
+-------------
+
+Edge setup finds both slopes of an edge with one pipelined divider, which
+takes a new division on every advance of the edge setup pipeline. The divider
+works in radix 4. Its input register makes quotient bit 30, and each of the
+15 stages behind it makes two more bits, so the 31-bit quotient leaves 16
+advances after its operands enter, or 16 cycles when nothing stalls. The
+former radix-2 divider took 32. Edge setup tells slot A from slot B by the
+parity of the advance count, so the divider's latency has to stay even.
+
+A stage compares four times the partial remainder plus the next two
+numerator bits with d, 2d and 3d in parallel and keeps the largest multiple
+that fits. We add 3d once in front of the input register and carry it along.
+Two radix-2 steps in a row would save those flops but put two carry chains in
+series, about 730 ps of logic at SS against the 700 ps we allow, while the
+parallel compare needs about 410 ps. Each stage holds the 14-bit remainder
+(fewer bits in the first stages), the dividend bits still to come with the
+quotient bits made so far, the divisor, 3d, the side data and a valid bit.
+The zero bits below the dividend get no flops.
+
+All divider registers run on one clock gate that opens on an advance or a
+reset, so the flops need no hold multiplexers, and the valid bits clear under
+reset. Synthesized alone at SS, the divider went from 2,257 flops and
+1,433 um2 to 1,354 flops and 841 um2.
+
 Number formats
 --------------
 

@@ -11,6 +11,7 @@ module edge_setup
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // records from the queue
   input  logic         rec_valid,
@@ -332,6 +333,7 @@ module edge_setup
   ) u_divider (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .advance      (advance),
     .in_valid     (e2_valid),
     .in_dividend  (divide_dividend),
@@ -341,7 +343,7 @@ module edge_setup
     .out_quotient (quotient),
     .out_divisor  (quotient_divisor),
     .out_side     (quotient_side),
-    .next_side   (next_side),
+    .next_side    (next_side),
     .busy         (divider_busy)
   );
 
@@ -371,7 +373,8 @@ module edge_setup
   logic [8:0]            constant;
   logic [30:0]           row [11];
 
-  // Slot B leaves the divider in the cycles where slot is high.
+  // Slot B leaves the divider in the cycles where slot is high. This needs an
+  // even divider latency in advances, 16 now.
   assign slot_b_out = slot;
   assign fraction = slot_b_out ? m1_side[7:0] : next_side[7:0];
 
