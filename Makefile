@@ -346,6 +346,18 @@ check-reset-x:
 	$(call need,OWN_DIR)$(call need,SYNTH_NETLIST)
 	python3 flow/reset_xcheck.py --netlist $(SYNTH_NETLIST) --work $(OWN_DIR)/xcheck/run
 
+# Core resets in mid-traffic, from the bench's resets run
+check-reset-traffic:
+	$(call need,OWN_DIR)
+	python3 flow/reset_traffic.py --work $(OWN_DIR)/reset_traffic
+
+# The edge queue count is held through each core reset, as a clock gate
+# whose enable leaves out the reset would hold it.
+check-reset-traffic-test:
+	$(call need,OWN_DIR)
+	mkdir -p $(OWN_TESTS)
+	$(call expect_failure,reset-traffic,'^FAIL reset_traffic: core reset [0-9]+ left edge queue [1-9]',python3 flow/reset_traffic.py --hold-queue-pointer --work $(OWN_TESTS)/reset_traffic)
+
 check-slvt:
 	$(call need,OWN_DB)
 	CHECK_DB=$(OWN_DB) openroad -no_init -no_splash -exit -threads 4 flow/check_slvt.tcl
