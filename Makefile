@@ -350,7 +350,7 @@ ci-targets:
 # design's files as arguments: OWN_DB, SCAN_CHAINS, SYNTH_NETLIST,
 # BIST_NETLIST, OWN_VIEWS (with VIEWS_LEF where the abstract lies elsewhere),
 # SIGNOFF_REPORT, and OWN_DIR for its work.
-OWN_CHECKS := check-scan-shift check-reset-x check-slvt check-clocks check-ir check-views check-bist
+OWN_CHECKS := check-scan-shift check-reset-x check-reset-traffic check-slvt check-clocks check-ir check-views check-bist
 OWN_DIR ?=
 OWN_DB ?=
 SCAN_CHAINS ?=
