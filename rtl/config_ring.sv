@@ -18,6 +18,7 @@ module config_ring
 
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   output logic         cfg_pending,
   output logic [15:0]  cfg_dose_scale,
   output logic [239:0] cfg_thresholds,
@@ -63,25 +64,53 @@ module config_ring
   logic         wrapped_flag;
   logic [15:0]  tile_count;
 
+  // gated clocks
+  logic         shift_clk;
+  logic         hold_clk;
+  logic         launch_clk;
+  logic         shadow_clk;
+  logic         take_clk;
+  logic         count_clk;
+  logic         status_clk;
+
   // shift register
-  always_ff @(posedge ring_clk) begin
+  clock_gate u_shift_gate (
+    .clk     (ring_clk),
+    .enable  (ring_rst | ring_capture | ring_shift),
+    .scan_en (scan_en),
+    .gclk    (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
     if (ring_rst) begin
       shift_reg <= {31'd0, HOLD_DEFAULT};
     end else if (ring_capture) begin
       shift_reg <= {status_shadow[29:4], status_shadow[30], status_shadow[3:0], 1'b0, hold[255:0]};
-    end else if (ring_shift) begin
+    end else begin
       shift_reg <= {ring_in, shift_reg[287:1]};
     end
   end
 
   assign ring_out = shift_reg[0];
 
-  // holding registers, BIST_START cleared once its transfer is sent
+  // Holding registers. BIST_START also clears once its transfer is sent, so
+  // it stays on the ring clock and only the other bits are gated.
+  clock_gate u_hold_gate (
+    .clk     (ring_clk),
+    .enable  (ring_rst | ring_update),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold[255:0] <= ring_rst ? HOLD_DEFAULT[255:0] : shift_reg[255:0];
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      hold <= HOLD_DEFAULT;
+      hold[256] <= HOLD_DEFAULT[256];
     end else if (ring_update) begin
-      hold <= shift_reg[256:0];
+      hold[256] <= shift_reg[256];
     end else if (transfer_launch) begin
       hold[256] <= 1'b0;
     end
@@ -122,10 +151,15 @@ module config_ring
 
   // The transfer data has no reset, so a transfer cut by a ring reset still
   // offers the whole word while the core may be taking it.
-  always_ff @(posedge ring_clk) begin
-    if (transfer_launch) begin
-      transfer_data <= hold;
-    end
+  clock_gate u_launch_gate (
+    .clk     (ring_clk),
+    .enable  (transfer_launch),
+    .scan_en (scan_en),
+    .gclk    (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    transfer_data <= hold;
   end
 
   // Status shadow. The synchronized request is the acknowledge, and the
@@ -137,12 +171,15 @@ module config_ring
     .q   (status_ack)
   );
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      status_shadow <= 31'd0;
-    end else if (status_ack) begin
-      status_shadow <= status_data;
-    end
+  clock_gate u_shadow_gate (
+    .clk     (ring_clk),
+    .enable  (ring_rst | status_ack),
+    .scan_en (scan_en),
+    .gclk    (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    status_shadow <= ring_rst ? 31'd0 : status_data;
   end
 
   // transfer arrival in the core
@@ -173,11 +210,16 @@ module config_ring
   end
 
   // pending configuration, read only while cfg_pending is high
-  always_ff @(posedge clk) begin
-    if (transfer_take) begin
-      cfg_dose_scale <= transfer_data[15:0];
-      cfg_thresholds <= transfer_data[255:16];
-    end
+  clock_gate u_take_gate (
+    .clk     (clk),
+    .enable  (transfer_take),
+    .scan_en (scan_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    cfg_dose_scale <= transfer_data[15:0];
+    cfg_thresholds <= transfer_data[255:16];
   end
 
   always_ff @(posedge clk) begin
@@ -198,23 +240,31 @@ module config_ring
     end
   end
 
-  // status flags and tile count
+  // status flags
   always_ff @(posedge clk) begin
     if (rst) begin
       refused_flag <= 1'b0;
       clamped_flag <= 1'b0;
       saturated_flag <= 1'b0;
       wrapped_flag <= 1'b0;
-      tile_count <= 16'd0;
     end else begin
       refused_flag <= refused_flag | bist_refused;
       clamped_flag <= clamped_flag | coord_clamped;
       saturated_flag <= saturated_flag | dose_saturated;
       wrapped_flag <= wrapped_flag | coverage_wrapped;
-      if (tile_sent) begin
-        tile_count <= tile_count + 16'd1;
-      end
     end
+  end
+
+  // tile count
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (rst | tile_sent),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    tile_count <= rst ? 16'd0 : tile_count + 16'd1;
   end
 
   // The wrap flag is appended as the highest index, so the other bits keep
@@ -238,10 +288,15 @@ module config_ring
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!status_req && !status_ack_seen) begin
-      status_data <= status_live;
-    end
+  clock_gate u_status_gate (
+    .clk     (clk),
+    .enable  (~status_req & ~status_ack_seen),
+    .scan_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_data <= status_live;
   end
 
 endmodule

@@ -81,6 +81,7 @@ module drumlin_rast
     .ring_out       (ring_out),
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .cfg_pending    (cfg_pending),
     .cfg_dose_scale (cfg_dose_scale),
     .cfg_thresholds (cfg_thresholds),
