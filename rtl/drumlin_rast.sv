@@ -165,6 +165,7 @@ module drumlin_rast
   edge_setup u_edge_setup (
     .clk             (clk),
     .rst             (rst),
+    .scan_en (scan_en),
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_data        (rec_data),

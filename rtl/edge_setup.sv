@@ -11,6 +11,7 @@ module edge_setup
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic                  scan_en,
 
   // records from the queue
   input  logic         rec_valid,
@@ -68,6 +69,14 @@ module edge_setup
   assign advance = ~(setup_valid & ~setup_taken);
   assign front_step = advance & slot;
 
+  // gated clocks
+  logic record_clk;
+  logic config_clk;
+  logic front_clk;
+  logic middle_clk;
+  logic hold_clk;
+  logic output_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot <= 1'b0;
@@ -101,10 +110,15 @@ module edge_setup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rec_valid & rec_ready) begin
-      record <= rec_data;
-    end
+  clock_gate u_record_gate (
+    .clk     (clk),
+    .enable  (rec_valid & rec_ready),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= rec_data;
   end
 
   always_ff @(posedge clk) begin
@@ -119,14 +133,16 @@ module edge_setup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active_scale <= DOSE_SCALE_DEFAULT;
-      tile_thresholds <= THRESHOLDS_DEFAULT;
-    end else if (cfg_take) begin
-      active_scale <= cfg_dose_scale;
-      tile_thresholds <= cfg_thresholds;
-    end
+  clock_gate u_config_gate (
+    .clk     (clk),
+    .enable  (rst | cfg_take),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    active_scale <= rst ? DOSE_SCALE_DEFAULT : cfg_dose_scale;
+    tile_thresholds <= rst ? THRESHOLDS_DEFAULT : cfg_thresholds;
   end
 
   always_ff @(posedge clk) begin
@@ -172,17 +188,23 @@ module edge_setup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (front_step) begin
-      e0_edge <= ~record[81];
-      e0_end <= record[80];
-      e0_set <= start_set;
-      e0_x0 <= clamp_coordinate(record[15:0]);
-      e0_y0 <= clamp_coordinate(record[31:16]);
-      e0_x1 <= clamp_coordinate(record[47:32]);
-      e0_y1 <= clamp_coordinate(record[63:48]);
-      e0_dose <= record[79:64];
-    end
+  // front stage clock, shared by the three stages
+  clock_gate u_front_gate (
+    .clk     (clk),
+    .enable  (front_step),
+    .scan_en (scan_en),
+    .gclk    (front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    e0_edge <= ~record[81];
+    e0_end <= record[80];
+    e0_set <= start_set;
+    e0_x0 <= clamp_coordinate(record[15:0]);
+    e0_y0 <= clamp_coordinate(record[31:16]);
+    e0_x1 <= clamp_coordinate(record[47:32]);
+    e0_y1 <= clamp_coordinate(record[63:48]);
+    e0_dose <= record[79:64];
   end
 
   always_ff @(posedge clk) begin
@@ -216,21 +238,19 @@ module edge_setup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (front_step) begin
-      e1_edge <= e0_edge;
-      e1_end <= e0_end;
-      e1_set <= e0_set;
-      e1_border <= (e0_x0 == BORDER) & (e0_x1 == BORDER);
-      e1_x0 <= e0_x0;
-      e1_y0 <= e0_y0;
-      e1_x1 <= e0_x1;
-      e1_y1 <= e0_y1;
-      e1_dx <= {1'b0, e0_x1} - {1'b0, e0_x0};
-      e1_dy <= {1'b0, e0_y1} - {1'b0, e0_y0};
-      for (int i = 0; i < 4; i++) begin
-        e1_product[i] <= e0_dose * active_scale[4*i +: 4];
-      end
+  always_ff @(posedge front_clk) begin
+    e1_edge <= e0_edge;
+    e1_end <= e0_end;
+    e1_set <= e0_set;
+    e1_border <= (e0_x0 == BORDER) & (e0_x1 == BORDER);
+    e1_x0 <= e0_x0;
+    e1_y0 <= e0_y0;
+    e1_x1 <= e0_x1;
+    e1_y1 <= e0_y1;
+    e1_dx <= {1'b0, e0_x1} - {1'b0, e0_x0};
+    e1_dy <= {1'b0, e0_y1} - {1'b0, e0_y0};
+    for (int i = 0; i < 4; i++) begin
+      e1_product[i] <= e0_dose * active_scale[4*i +: 4];
     end
   end
 
@@ -273,20 +293,18 @@ module edge_setup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (front_step) begin
-      e2_edge <= e1_edge & ~e1_horizontal & ~e1_border;
-      e2_end <= e1_end;
-      e2_set <= e1_set;
-      e2_sign <= e1_reverse;
-      e2_right <= ~e1_dx_oriented[15] & (e1_dx_oriented != 16'd0);
-      e2_left <= e1_dx_oriented[15];
-      e2_xt <= e1_reverse ? e1_x1 : e1_x0;
-      e2_yt <= e1_reverse ? e1_y1 : e1_y0;
-      e2_abs_dx <= e1_dx[15] ? 15'(-e1_dx) : e1_dx[14:0];
-      e2_abs_dy <= e1_dy[15] ? 15'(-e1_dy) : e1_dy[14:0];
-      e2_weight_sum <= e1_dose_product[31:15];
-    end
+  always_ff @(posedge front_clk) begin
+    e2_edge <= e1_edge & ~e1_horizontal & ~e1_border;
+    e2_end <= e1_end;
+    e2_set <= e1_set;
+    e2_sign <= e1_reverse;
+    e2_right <= ~e1_dx_oriented[15] & (e1_dx_oriented != 16'd0);
+    e2_left <= e1_dx_oriented[15];
+    e2_xt <= e1_reverse ? e1_x1 : e1_x0;
+    e2_yt <= e1_reverse ? e1_y1 : e1_y0;
+    e2_abs_dx <= e1_dx[15] ? 15'(-e1_dx) : e1_dx[14:0];
+    e2_abs_dy <= e1_dy[15] ? 15'(-e1_dy) : e1_dy[14:0];
+    e2_weight_sum <= e1_dose_product[31:15];
   end
 
   // Weight saturation, flagged for dropped edges as well
@@ -435,15 +453,20 @@ module edge_setup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      m1_row[0] <= level4[0];
-      m1_row[1] <= level4[1];
-      m1_row[2] <= level3[3];
-      m1_step <= quotient[22:0];
-      m1_divisor <= quotient_divisor;
-      m1_side <= quotient_side;
-    end
+  clock_gate u_middle_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    m1_row[0] <= level4[0];
+    m1_row[1] <= level4[1];
+    m1_row[2] <= level3[3];
+    m1_step <= quotient[22:0];
+    m1_divisor <= quotient_divisor;
+    m1_side <= quotient_side;
   end
 
   logic [30:0] m1_sum;
@@ -472,13 +495,18 @@ module edge_setup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance & slot) begin
-      hold_acc <= m1_acc;
-      hold_step <= m1_step;
-      hold_divisor <= m1_divisor;
-      hold_side <= m1_side;
-    end
+  clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (advance & slot),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_acc <= m1_acc;
+    hold_step <= m1_step;
+    hold_divisor <= m1_divisor;
+    hold_side <= m1_side;
   end
 
   // Output register
@@ -505,30 +533,35 @@ module edge_setup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance & ~slot) begin
-      setup_edge <= m1_side[20];
-      setup_tile_end <= m1_side[19];
-      setup_set <= m1_side[18];
-      setup_sign <= m1_side[17];
-      setup_weight <= {hold_side[24:17], m1_side[15], m1_side[24:21]};
-      setup_right <= hold_side[16];
-      setup_left <= hold_side[15];
-      setup_xt <= out_xt;
-      setup_yt <= out_yt;
-      setup_xb <= hold_side[15] ? out_xt - out_abs_dx : out_xt + out_abs_dx;
-      setup_yb <= out_yt + out_dy;
-      setup_row_last <= out_last_y[13:8];
-      if (hold_side[16]) begin
-        setup_column <= {1'b0, out_xt[13:8]} + 7'd1;
-      end else begin
-        setup_column <= out_xt[14:8] - {6'd0, out_xt[7:0] == 8'd0};
-      end
-      setup_acc_x <= hold_acc;
-      setup_step_x <= hold_step;
-      setup_acc_y <= m1_acc;
-      setup_step_y <= m1_step;
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (advance & ~slot),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    setup_edge <= m1_side[20];
+    setup_tile_end <= m1_side[19];
+    setup_set <= m1_side[18];
+    setup_sign <= m1_side[17];
+    setup_weight <= {hold_side[24:17], m1_side[15], m1_side[24:21]};
+    setup_right <= hold_side[16];
+    setup_left <= hold_side[15];
+    setup_xt <= out_xt;
+    setup_yt <= out_yt;
+    setup_xb <= hold_side[15] ? out_xt - out_abs_dx : out_xt + out_abs_dx;
+    setup_yb <= out_yt + out_dy;
+    setup_row_last <= out_last_y[13:8];
+    if (hold_side[16]) begin
+      setup_column <= {1'b0, out_xt[13:8]} + 7'd1;
+    end else begin
+      setup_column <= out_xt[14:8] - {6'd0, out_xt[7:0] == 8'd0};
     end
+    setup_acc_x <= hold_acc;
+    setup_step_x <= hold_step;
+    setup_acc_y <= m1_acc;
+    setup_step_y <= m1_step;
   end
 
   assign empty = ~(record_valid | e0_valid | e1_valid | e2_valid | divider_busy
