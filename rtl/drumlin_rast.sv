@@ -118,6 +118,7 @@ module drumlin_rast
   edge_queue u_edge_queue (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .accept_enable (accept_enable),
     .edge_valid    (edge_valid),
     .edge_ready    (edge_ready),

@@ -7,6 +7,7 @@
 module edge_queue (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         accept_enable,
 
   // edge port
@@ -52,10 +53,17 @@ module edge_queue (
   assign edge_ready = accept_enable & ~in_valid & ~rst;
   assign accept = edge_valid & edge_ready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      in_data <= edge_data[81:0];
-    end
+  logic        in_clk;
+
+  clock_gate u_in_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data <= edge_data[81:0];
   end
 
   // Open tile as it stands after this clock edge
@@ -96,27 +104,48 @@ module edge_queue (
   logic        out_valid [2];
   logic [81:0] out_data [2];
   logic [81:0] ram_record;
+  logic        fill_first;
+  logic        fill_second;
+  logic        first_clk;
+  logic        second_clk;
 
   assign pop = out_valid[0] & rec_ready;
   assign read = ~phase & (count != 9'd0) & ~(out_valid[0] & out_valid[1] & ~pop);
   assign ram_record = {ram_rdata_hi[17:0], ram_rdata_lo};
 
+  logic       write_clk;
+  logic       read_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 9'd0;
-      write_pointer <= 8'd0;
-      read_pointer <= 8'd0;
       read_pending <= 1'b0;
     end else begin
       count <= count + {8'd0, push} - {8'd0, read};
-      if (push) begin
-        write_pointer <= write_pointer + 8'd1;
-      end
-      if (read) begin
-        read_pointer <= read_pointer + 8'd1;
-      end
       read_pending <= read;
     end
+  end
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (rst | push),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_pointer <= rst ? 8'd0 : write_pointer + 8'd1;
+  end
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (rst | read),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_pointer <= rst ? 8'd0 : read_pointer + 8'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -138,15 +167,29 @@ module edge_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending & (~out_valid[0] | (pop & ~out_valid[1]))) begin
-      out_data[0] <= ram_record;
-    end else if (pop) begin
-      out_data[0] <= out_data[1];
-    end
-    if (read_pending & ~(~out_valid[0] | (pop & ~out_valid[1]))) begin
-      out_data[1] <= ram_record;
-    end
+  assign fill_first = read_pending & (~out_valid[0] | (pop & ~out_valid[1]));
+  assign fill_second = read_pending & ~(~out_valid[0] | (pop & ~out_valid[1]));
+
+  clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (fill_first | pop),
+    .scan_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    out_data[0] <= fill_first ? ram_record : out_data[1];
+  end
+
+  clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (fill_second),
+    .scan_en (scan_en),
+    .gclk    (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    out_data[1] <= ram_record;
   end
 
   assign rec_valid = out_valid[0];
