@@ -4,7 +4,8 @@
 # same time. A gate sits above its own flops, and its clock pin gets the edge
 # earlier by the gate and its subtree; GATE_INSERTION_PS (an estimate until
 # the tree is built) moves each gate's clock pin that much earlier, so the
-# enable paths are checked against the edge the gate really sees.
+# enable paths are checked against the edge the gate really sees. The gates'
+# outputs stay at zero, so their flops keep the common ideal edge.
 source [file join $::env(FLOW_DIR) setup.tcl]
 
 read_db $::env(TRIAL_DB)
@@ -18,8 +19,10 @@ set gate_enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "
 if {![llength $gate_clocks] || [llength $gate_clocks] != [llength $gate_enables]} {
   error "gate_enables: [llength $gate_clocks] gate clock pins and [llength $gate_enables] enable pins"
 }
+set gate_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == output"]
 foreach clock {clk ring_clk} {
   set_clock_latency -clock [get_clocks $clock] [expr {-$insertion}] $gate_clocks
+  set_clock_latency -clock [get_clocks $clock] 0 $gate_outputs
 }
 puts [format "gate_enables: %d clock gates, clock pins %d ps early" [llength $gate_clocks] $insertion]
 

@@ -102,7 +102,7 @@ module edge_queue (
   // Output buffer
 
   logic        out_valid [2];
-  logic [81:0] out_data [2];
+  logic [1:0][81:0] out_data;
   logic [81:0] ram_record;
   logic        fill_first;
   logic        fill_second;
