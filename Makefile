@@ -40,9 +40,9 @@ UNITS := $(CURDIR)/build/units
 
 unit-area: $(UNITS)/unit_area.txt
 
-$(UNITS)/unit_area.txt: $(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/unit_area.py
+$(UNITS)/unit_area.txt: $(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/unit_area.py Makefile
 	rm -rf $(UNITS) && mkdir -p $(UNITS)
-	$(subst $(BUILD),$(UNITS),$(ORFS)) SYNTH_HIERARCHICAL=1 $(UNIT_SYNTH_ARGS) $(UNITS)/synth/1_2_yosys.v
+	$(subst $(BUILD),$(UNITS),$(ORFS)) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(UNIT_SYNTH_ARGS) $(UNITS)/synth/1_2_yosys.v
 	python3 $(FLOW_DIR)/unit_area.py --stat $(UNITS)/synth/report/synth_stat.txt > $@.tmp
 	mv $@.tmp $@
 	cat $@

@@ -2,7 +2,8 @@ drumlin_rast integration notes
 ==============================
 
 The chip carries one ``drumlin_rast`` for each stripe of the beam array. Each
-is a hard block of 268.92 x 179.28 um in ASAP7, built flat with its ten SRAM
+is a hard block in ASAP7 (255.96 x 170.64 um in release 2.0, 268.92 x
+179.28 um in releases 1.0 to 1.1.1), built flat with its ten SRAM
 macros inside, and the top places it as a macro. These notes give what the top
 needs to place, time, power and test it. The port list, the record and word
 formats and the bits of the register ring are in the interface document.
@@ -48,9 +49,11 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, fed from bumps above it.
-Bump sites lie 25 um from the die's lower-left corner and then at a pitch of
-50 um. Each site whose centre lies over the die is a bump of the block, 20 in
-all, with VDD and VSS in a checkerboard:
+The bump array keeps its 50 um pitch and is registered to the block so that
+five columns and four rows of whole 16 um pads lie over the die. Its first
+site sits at x = 25 um and y = 12.5 um from the die's lower-left corner, the
+multiples of the 6.25 um mesh period that centre the array best. The 20
+bumps carry VDD and VSS in a checkerboard:
 
 .. list-table::
    :header-rows: 1
@@ -61,34 +64,35 @@ all, with VDD and VSS in a checkerboard:
      - 125
      - 175
      - 225
-   * - 175
+   * - 162.5
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
-   * - 125
+   * - 112.5
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
-   * - 75
+   * - 62.5
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
-   * - 25
+   * - 12.5
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
 
-The north row sits over the bank row, which draws most of the power, and its
-16 um pads overhang the north die edge by 3.7 um. The top's bump array must
-keep these sites and nets, because the grid has no other feed.
+The north row sits over the bank row, which draws most of the power. Release
+1.0 put the first site at 25 um in both directions, which on a die of 174.7 um
+or less would leave the fourth row's pads off the north edge. The top's bump
+array must keep these sites and nets, because the grid has no other feed.
 
 The rails are on M1 and M2, straps run on M5, M6 and M7, and a mesh on M8 and
 M9 carries power only. Its straps are 2.0 um wide and alternate between VDD

@@ -3,6 +3,13 @@
 include = ["signoff/drumlin_rast.limits.toml", "flow/bumps.toml"]
 design = "design.json"
 
+# Release 2.0 outline, fixed at its RTL freeze from 56% utilization
+# (doc/plan.rst, Release 2.0): die 255.96 x 170.64 um. It is below the
+# specification's 45,800 um2 and replaces it as the die goal.
+[[goal]]
+figure = "die_area_um2"
+max = 43677.1
+
 [files]
 synth = "build/flow/synth/1_2_yosys.v"
 odb = "build/flow/final/final.odb"
