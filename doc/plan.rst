@@ -446,8 +446,8 @@ need. Judged on a copy of the last routed database with its measured power,
 the worst drop went from 2.35% (VDD) and 3.63% (VSS) to 1.55% and 1.69%.
 The figures of the sign-off run are in the run records.
 
-RTL freeze
-----------
+Release 1.0 RTL freeze
+----------------------
 
 The RTL is frozen at commit 471aaf3, the last commit that changed ``rtl/``
 before the first full pass. From there on an RTL change needs a reason from
@@ -503,87 +503,308 @@ The two reset synchronizers and both stages of every clock-domain
 synchronizer stay out of the chains, so no chain ends on a synchronizer's
 first stage and no shift path crosses a domain.
 
-Release 1.1 engineering change
-------------------------------
+Release 1.1
+-----------
 
-Release 1.1 reaches the block as an engineering change on the release 1.0
-layout. Ports, pins and their order, the outline, the placement of every
-1.0 cell and the clock tree stay as they are, and new cells go into free
-sites. The tree keeps the frozen 1.0 RTL, testbench and scripts, so ``make
-final`` rebuilds the 1.0 final database from the checkout's own files at 8
-threads, and ``make base-check`` shows it to be the signed-off 1.0 design by
-the digests of its DEF and netlist. The start of the change is therefore a
-database that the 1.0 flow made and not a copy, and the change's frozen
-comparison starts from it. The change's RTL and test edits are patches in
-``eco/`` that make applies to a copy of the tree under ``build/wrap``, and
-the change has a sign-off configuration of its own
-(``signoff/drumlin_rast_wrap.toml``) while the block's configuration goes on
-signing off the 1.0 build.
+Release 1.1 added the wrap rule and ``COVERAGE_WRAPPED`` (R15 to R19 of the
+design review). It was built as an engineering change on the 1.0 layout, with
+the RTL and test edits as patches applied to a copy of the tree, and release
+1.1.1 holds it in that form (runs/13 and runs/14 record how). The tree now
+holds the 1.1 function directly in ``rtl/``, ``model/``, ``tests/`` and
+``tb/``. The case data equal those of the 1.1 copy byte for byte, which
+``make cases-check`` shows against the digests in
+``runs/release-1.1-cases.sha256``.
 
-No tool computes a functional patch, and copying the fan-in cones of the
-changed registers from the new synthesis would rebuild the quantizer's first
-stage: a reading of -32768 changes every ``limit`` and ``pixel_coverage`` bit
-of its row, so those cones hold the coverage adder, the clamp, the 15
-threshold subtractors and the sweep's threshold select. The patch is made at
-the clamp select instead. ``eco/patch_plan.py`` simulates the 1.0 netlist on
-2,048 random register states, with each quantizer's coverage steered to the
-readings that matter (-32768, -4096, -4095, 4096 and the like), and finds
-each quantizer's nets by their values:
+Release 2.0
+-----------
 
-- bit 12 of the clamped coverage, which the patch ORs with the out-of-range
-  term, because an out-of-range pixel reads 4,096 and the clamp gives 0 there
-  in 1.0, so only that bit changes;
-- coverage bits 12 to 15 and the OR of bits 11 to 0, from which the new logic
-  forms the out-of-range term. A bit that no net carries is the XOR of two
-  adder nets or a short ripple from the highest carry that a net gives;
-- where a cell combines the sign with the compare against 4,096 itself (one
-  quantizer's netlist does this in two subtractors), that cell's two pins read
-  the patched terms too.
+Release 2.0 is the 1.1 engine on a smaller outline. The block is placed 16
+times on the ASIC, so its area is die cost. The function, ports, pins,
+clocks, modes, macros and rates are those of 1.1. The targets add a die of at
+most 45,800 um2 (5% below 1.0's 48,212 um2) at the same 56% utilization, and
+peak-workload power of at most 106.5 mW.
 
-The status path adds the sticky flag, status bit 30 and shadow bit 30, and
-makes ring bit 261 take the shadow bit at a capture (it loaded 0 there
-before). The plan then simulates the patched netlist and the new synthesis
-from 2,048 other random states and compares the next state of every register
-that both name alike. It fails on any difference. A few registers read a
-register that synthesis names by number, with different numbers in the two
-netlists, and are listed as not comparable. The sign-off's equivalence check
-proves the whole netlist.
+The outline follows from the scan-inserted netlist. In 1.1 that netlist holds
+13,187 um2 of standard cells, which with the macros' 12,640 um2 at 56% gives
+a die of 268.92 x 179.28 um. A die of 45,800 um2 at 1.5:1 leaves room for
+about 11,960 um2 of cells, so the netlist had to lose about 1,230 um2.
 
-The three new flops go on named leaves of the 1.0 tree, which the plan
-checks to be ungated: the flag on the ``clk`` leaf of ``saturated_flag``,
-status bit 30 on the leaf of status bit 29, and shadow bit 30 on the
-``ring_clk`` leaf of shadow bit 29. A gated leaf would let the status
-register miss a flag that is set just before the sweep sleeps. The two
-``clk`` flops join two different chains of the shortest length, each ahead of
-a flop near its place, so that the chains of a domain still differ by one
-flop at most. The plan writes the new chain list, which the final stage, the
-shift simulation and the chain fault read.
+Register enables
+~~~~~~~~~~~~~~~~
 
-The new logic reads every 1.0 net through a BUFx2 placed beside that net's
-driver, except at the patch points themselves. The adder nets of the first
-stage carry 20 loads and more, and long wires from them to the new logic
-took row 1's first-stage setup at SS from +21.8 to -11.7 ps in the first
-routed patch, while one buffer beside the driver adds little more than a
-pin.
+ASAP7 has no enable flop and no MUX2, so an enabled register pays for a
+feedback multiplexer in front of every flop, and synthesis often makes it
+larger than one AO22. A register group of eight bits or more that shares an
+enable now runs on its own ``clock_gate`` instead. The gate's enable is the
+group's whole load condition with its synchronous reset, and the register
+takes ``rst ? 0 : d`` under the gated clock, because a reset that met a
+closed gate would be lost. A group whose reset cannot join the enable keeps
+its multiplexer (bit 256 of the ring's holding register, cleared on a
+transfer launch, is one).
 
-Synthesis optimizes a net only where the 1.0 logic reads it, so a net that
-matches a term on every simulated state can still differ where only the new
-logic looks. One net matched the OR of coverage bits 11 to 0 in every
-sample, yet was wrong at a reading of -3456, where the 1.0 clamp never reads
-it. The plan therefore has Z3 prove each borrowed net (and each XOR of two
-nets, carry and status signal) exact for every register state, and builds a
-term from proven nets when no net gives it. Candidate nets are taken in
-name order, so that the plan is the same on every run. The plan's report
-ends with a bound on the cells that the change may add: the planned cells
-and two hold buffers on each scan hop that a new flop makes, 175 in all.
+A gate sits above its flops in the tree, so its enable must arrive earlier
+than a flop's D by the gate's insertion delay and the latch setup. Enables
+that come late keep their multiplexers: the lane and bank arbiter grants,
+the quantizer error loop, ``gray_ready`` (550 ps outside) and the crossbar's
+``upd_ready`` into the lanes. Every gate takes ``scan_en`` on its test
+enable, so all clocks run in shift.
 
-``flow/patch.tcl`` takes the fillers out, locks every start cell, makes the
-change, legalizes the new cells into free sites and fails when a start cell
-has changed master or place. It repairs hold on the new paths with chains of
-BUFx2, from the 1.0 extraction for the old nets and no parasitics for the new
-ones, which errs early. It routes the changed nets incrementally with the
-``eco`` stage's router, which converged in two iterations both on a
-two-buffer trial repair of the 1.0 database and on the patch. The ``eco`` stage then extracts the patched database
-and repairs only with new cells, every start cell locked and don't-touch, and
-it fails when a start cell has changed master or place. The final stage fills
-again.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops behind new gates
+     - New gates
+   * - bank_xbar (48 queue entries, keys, request select)
+     - 2,253
+     - 53
+   * - bank_rmw (4 engines: read, add, sum, sweep data, macro address)
+     - 2,712
+     - 24
+   * - tile_sweep (threshold sets, pixel data, sweep address)
+     - 651
+     - 5
+   * - config_ring (shift, holding, transfer, status, tile count, settings)
+     - 1,135
+     - 7
+   * - edge_setup (record, settings, pipeline stages)
+     - 1,126
+     - 6
+   * - edge_queue (input, pointers, output buffer)
+     - 262
+     - 5
+   * - slope_divider (every stage, see Slope divider)
+     - 1,354
+     - 1
+
+The lanes already run on one gated clock per lane, and gates nested under it
+were not tried for 2.0. The memory BIST keeps its single gate.
+
+Slope divider and synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divider now works in radix 4 behind one gate (see Slope divider). We
+also tried an area-oriented ABC mapping where the units have slack, with the
+error loop, bank engines, lanes and divider left on the speed script. Every
+form was larger than one speed mapping of the whole netlist (12,326 to
+12,548 um2 against 12,120 um2 on the 1.1 RTL), because the split mapping
+loses the sharing across units and the area scripts buffer more. The flow
+keeps one speed mapping.
+
+Hold cells are added after the tree and do not move the outline, and no
+spare cells are added.
+
+Results by unit
+~~~~~~~~~~~~~~~
+
+``make unit-area`` synthesizes the RTL a second time with every module kept
+and tabulates each unit's cells, flops, clock gates and area. Keeping the
+hierarchy stops optimization across units, so its totals lie about 5% above
+the flow's flat netlist, whose totals are given below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells 1.1
+     - Cells 2.0
+     - Flops 1.1
+     - Flops 2.0
+     - Gates 2.0
+     - Area 1.1 (um2)
+     - Area 2.0 (um2)
+     - Change (um2)
+   * - cell_lane
+     - 16,539
+     - 16,533
+     - 2,271
+     - 2,271
+     - 0
+     - 2,161.8
+     - 2,166.4
+     - +4.6
+   * - bank_rmw
+     - 15,876
+     - 11,572
+     - 2,768
+     - 2,768
+     - 28
+     - 2,097.0
+     - 1,649.9
+     - -447.1
+   * - bank_xbar
+     - 16,634
+     - 11,611
+     - 2,342
+     - 2,342
+     - 53
+     - 2,041.8
+     - 1,603.2
+     - -438.6
+   * - row_quantizer
+     - 13,952
+     - 13,976
+     - 1,096
+     - 1,096
+     - 4
+     - 1,776.1
+     - 1,771.7
+     - -4.4
+   * - slope_divider
+     - 10,989
+     - 5,639
+     - 2,257
+     - 1,354
+     - 1
+     - 1,462.5
+     - 802.1
+     - -660.4
+   * - edge_setup
+     - 7,979
+     - 6,124
+     - 1,122
+     - 1,122
+     - 6
+     - 1,022.0
+     - 848.0
+     - -174.0
+   * - config_ring
+     - 5,255
+     - 3,168
+     - 1,158
+     - 1,158
+     - 7
+     - 694.8
+     - 483.0
+     - -211.8
+   * - tile_sweep
+     - 3,884
+     - 2,916
+     - 650
+     - 650
+     - 6
+     - 497.7
+     - 398.0
+     - -99.7
+   * - gray_pack
+     - 3,385
+     - 3,386
+     - 633
+     - 633
+     - 0
+     - 428.0
+     - 430.0
+     - +2.0
+   * - sram_256x128
+     - 2,456
+     - 2,456
+     - 0
+     - 0
+     - 0
+     - 236.5
+     - 236.5
+     - +0.0
+   * - edge_queue
+     - 1,468
+     - 917
+     - 277
+     - 277
+     - 5
+     - 175.5
+     - 130.0
+     - -45.5
+   * - mem_bist
+     - 1,284
+     - 1,284
+     - 76
+     - 76
+     - 1
+     - 141.1
+     - 141.1
+     - +0.0
+   * - sram_256x64
+     - 330
+     - 330
+     - 0
+     - 0
+     - 0
+     - 31.3
+     - 31.3
+     - +0.0
+   * - lane_dispatch
+     - 83
+     - 83
+     - 9
+     - 9
+     - 0
+     - 9.4
+     - 9.4
+     - +0.0
+   * - top
+     - 27
+     - 27
+     - 0
+     - 0
+     - 3
+     - 2.7
+     - 2.7
+     - +0.0
+   * - reset_sync
+     - 12
+     - 12
+     - 4
+     - 4
+     - 0
+     - 2.1
+     - 2.1
+     - +0.0
+   * - total
+     - 100,153
+     - 80,034
+     - 14,663
+     - 13,760
+     - 114
+     - 12,780.2
+     - 10,705.2
+     - -2,075.0
+
+``top`` holds the block's own glue. The flat netlist of the flow is smaller:
+12,120.1 um2 (92,951 cells) for 1.1 and 9,808.1 um2 (71,290 cells) for 2.0,
+a cut of 2,312 um2 (19%).
+
+RTL freeze
+~~~~~~~~~~
+
+The levers were complete at commit 5bef7d5, which is the 2.0 RTL freeze.
+Synthesis gives 71,290 cells, 13,732 flops and 9,808.1 um2 of standard cells,
+against 92,951 cells, 14,635 flops and 12,120.1 um2 from the 1.1 RTL. After
+scan replacement the netlist holds 10,808.9 um2 (1.1: 13,186.7 um2). With
+the macros' 12,640.3 um2 at 56% the core needs 41,873 um2. At 1.5:1 with its
+height in whole 2.16 um macro-grid steps, the floorplan takes the core
+nearest 56%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 251.64 x 166.32 um (41,853 um2)
+   * - die
+     - 255.96 x 170.64 um, 1.5:1
+   * - die area
+     - 43,677 um2, 4.6% below the 45,800 um2 goal and 9.4% below 1.0
+   * - utilization, cells and macros over the core
+     - 56.0%
+
+The outline is below 45,800 um2, so it replaces that goal as the block's die
+goal in the sign-off configuration.
+
+The placed and stitched trial of the frozen netlist (``make gate-enables``,
+SS, func mode, OCV derates and 30 ps uncertainty, ideal clocks with every
+gate's clock pin 120 ps early as an estimate of its insertion delay) has a
+WNS of -44.2 ps, 4.4% of the period, and a TNS of -1,624 ps. The worst path
+ends in ``g_row[2]`` of the error loop, as in 1.0 before its tree and
+repair. The worst gate enable has +87.1 ps (a row quantizer's gate, which
+1.1 already had), and the worst of the new gates +238 ps (the crossbar's
+``flight_set`` gate).

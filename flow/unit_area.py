@@ -69,8 +69,13 @@ def main():
         base, path = unit_of(module)
         unit = base
         if base in FOLDED:
-            parent = path.rsplit(".", 1)[0] if "." in path else ""
-            unit = path_unit.get(parent, "top") if parent else "top"
+            unit = "top"
+            parent = path
+            while "." in parent:
+                parent = parent.rsplit(".", 1)[0]
+                if parent in path_unit:
+                    unit = path_unit[parent]
+                    break
         elif module == args.top:
             unit = "top"
         row = table[unit]

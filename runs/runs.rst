@@ -333,3 +333,12 @@ clocks until the clock tree exists. Area is the core area.
      - SIGNOFF PASS at 80915da and in the release run at 3816612 (5 of 5 faults, record 22 of 22); frozen 7 of 7, 167 cells added
      - 46,294
      - 14-release-1.1.1
+   * - release 2.0 RTL freeze, placed and stitched trial
+     - scan
+     - -44.2
+     - -1,624
+     -
+     -
+     -
+     - 41,853 (die 43,677)
+     - 15-release-2.0-rtl-freeze
