@@ -84,8 +84,8 @@ Its own check of bank 2's clock spread failed (31.3 ps against 20 ps), so
 
 Release 2.0 keeps the engine and shrinks the outline (doc/plan.rst, Release
 2.0). Register groups of eight bits or more that share an early enable run on
-their own clock gates instead of feedback multiplexers (about 9,500 flops
-behind 100 new gates), and the slope divider works in radix 4 behind one
+their own clock gates instead of feedback multiplexers (9,493 flops
+behind 101 new gates), and the slope divider works in radix 4 behind one
 gate (16 advances instead of 32). An area-oriented mapping by unit was tried
 and dropped, because every form of it was larger. `make unit-area` gives the
 per-unit table. The shift mode now times `scan_en` as an input at 100 MHz
