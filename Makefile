@@ -90,7 +90,7 @@ CORNER_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup_corners.tcl report_corners.tcl)
 
 cts: $(BUILD)/cts/cts.odb
 
-$(BUILD)/cts/cts.odb: $(BUILD)/scan/scan.odb $(FLOW_DIR)/cts.tcl $(CORNER_SCRIPTS)
+$(BUILD)/cts/cts.odb: $(BUILD)/scan/scan.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(CORNER_SCRIPTS)
 	mkdir -p $(BUILD)/cts
 	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log; exit $${PIPESTATUS[0]}
 
@@ -169,7 +169,7 @@ cases-check-test:
 FINAL_FROM := $(BUILD)/eco/eco.odb
 
 $(BUILD)/final/final.odb: FINAL_START = $(FINAL_FROM)
-$(BUILD)/final/final.odb: FINAL_CHAINS = $(BUILD)/scan/chains.txt
+$(BUILD)/final/final.odb: FINAL_CHAINS = $(BUILD)/cts/chains.txt
 $(BUILD)/final/final.odb: $(FINAL_FROM)
 
 %/final/final.odb: $(addprefix $(FLOW_DIR)/,final.tcl picture.tcl chain_list.tcl) $(CORNER_SCRIPTS)
@@ -362,7 +362,7 @@ SIGNOFF_REPORT ?=
 need = $(if $($(1)),,$(error $(1) must name the design's file for $@))
 
 TREE_CHECK_ARGS := OWN_DIR=$(CURDIR)/build/own/drumlin_rast OWN_DB=$(BUILD)/final/final.odb \
-  SCAN_CHAINS=$(BUILD)/scan/chains.txt SYNTH_NETLIST=$(BUILD)/synth/1_2_yosys.v BIST_NETLIST=$(BUILD)/final/final.v \
+  SCAN_CHAINS=$(BUILD)/cts/chains.txt SYNTH_NETLIST=$(BUILD)/synth/1_2_yosys.v BIST_NETLIST=$(BUILD)/final/final.v \
   OWN_VIEWS=views SIGNOFF_REPORT=build/signoff/drumlin_rast/report.json
 
 check-scan-shift:

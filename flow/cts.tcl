@@ -29,6 +29,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Bank subtrees
+# Each bank engine's clock gates and ungated registers leave the clock net
+# for a buffer of their own at their centre, in the bank's channel, so that
+# the tree builder gives every register of the bank one subtree there. In
+# release 1.0 one bank register hung on a leaf fed from a long upper net and
+# came out 31.4 ps from the rest of its bank.
+set bank_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set clock_net [[$block findBTerm clk] getNet]
+set bank_nets {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set sinks {}
+  set x_sum 0
+  set y_sum 0
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal] || ![string match "g_bank\\\[$bank\\\].*" [string map {\\ {}} [[$iterm getInst] getName]]]} {
+      continue
+    }
+    lappend sinks $iterm
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  if {[llength $sinks] < 2} {
+    error "cts: bank $bank has [llength $sinks] clock sinks on clk"
+  }
+  set buffer [odb::dbInst_create $block $bank_buffer "clock_bank_buffer_$bank"]
+  $buffer setLocation [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clock_bank_$bank"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend bank_nets $net
+  puts [format "cts: bank %d, %d clock sinks onto clock_bank_%d at (%.1f, %.1f)" $bank [llength $sinks] $bank \
+    [ord::dbu_to_microns [expr {$x_sum / [llength $sinks]}]] [ord::dbu_to_microns [expr {$y_sum / [llength $sinks]}]]]
+}
+detailed_placement
+
 # Clock tree on LVT buffers; the clock gates stay where the RTL put them.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -288,6 +330,178 @@ if {[array size error_pins] != 4} {
   error "cts: error registers found for [array size error_pins] row quantizers, not 4"
 }
 
+# Register spread of each bank and of the ring
+# The register spread of each bank and of the ring is bounded at FF (doc/plan.rst).
+# Below a region's subtree root the registers hang either behind one of its
+# clock gates or on the root's tree itself, and a gate with few registers
+# has a shallower tree than one with hundreds. Each group's median arrival
+# at FF is brought to the latest group's: a gate gets up to two buffers
+# ahead of its clock pin, and the ungated registers move to one leaf buffer
+# of their own beside them, fed through up to two more from the root net.
+# All groups try each depth at once, and each keeps the depth that brings
+# its median nearest the latest group's median at no buffers.
+proc registers_below {net} {
+  set found {}
+  foreach below [tree_nets $net] {
+    foreach iterm [$below getITerms] {
+      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+proc median_arrival {iterms} {
+  set sorted [lsort -real [lmap iterm $iterms {fast_arrival $iterm}]]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc fast_arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_min_rise]
+}
+set pad_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balance_regions {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  lappend balance_regions "g_bank\[$bank\]" [$block findNet "clock_bank_$bank"]
+}
+lappend balance_regions u_config_ring [[$block findBTerm ring_clk] getNet]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set groups {}
+set pad_index 0
+foreach {region root} $balance_regions {
+  set free {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string first "$region." $name] != 0} {
+        continue
+      }
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set registers [registers_below [[$inst findITerm GCLK] getNet]]
+        if {[llength $registers]} {
+          lappend groups [list gate $region $iterm $registers]
+        }
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend free $iterm
+      }
+    }
+  }
+  if {[llength $free]} {
+    # One leaf buffer beside the ungated registers, fed from the root
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $free {
+      lassign [$iterm getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set x [expr {$x_sum / [llength $free]}]
+    set y [expr {$y_sum / [llength $free]}]
+    # Fed from the net of the region's nearest gate, at the gates' depth
+    set feed $root
+    set feed_distance Inf
+    foreach group $groups {
+      lassign $group kind group_region input
+      if {$kind ne "gate" || $group_region ne $region} {
+        continue
+      }
+      lassign [$input getAvgXY] found gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$distance < $feed_distance} {
+        set feed [$input getNet]
+        set feed_distance $distance
+      }
+    }
+    set buffer [odb::dbInst_create $block $pad_buffer "clock_free_leaf_$pad_index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clock_free_$pad_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $free {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend groups [list free $region [$buffer findITerm A] $free]
+    incr pad_index
+  }
+}
+# Depths 0, 1 and 2: each group's input pin hangs on a chain of that many
+# buffers from the net it had, placed beside the pin.
+set chains {}
+foreach group $groups {
+  lassign $group kind region input registers
+  lappend chains [list $input [$input getNet] {}]
+}
+proc set_depth {chain depth name} {
+  upvar $chain entry
+  lassign $entry input net buffers
+  set block [ord::get_db_block]
+  $input disconnect
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  set buffers {}
+  set feed $net
+  lassign [$input getAvgXY] found x y
+  for {set level 0} {$level < $depth} {incr level} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "${name}_$level"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net_$level"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    lappend buffers $buffer
+    set feed $output
+  }
+  $input connect $feed
+  set entry [list $input $net $buffers]
+}
+set medians {}
+for {set depth 0} {$depth < 3} {incr depth} {
+  set index 0
+  foreach group $groups {
+    set chain [lindex $chains $index]
+    set_depth chain $depth "clock_pad_$index"
+    lset chains $index $chain
+    incr index
+  }
+  estimate_parasitics -placement
+  lappend medians [lmap group $groups {median_arrival [lindex $group 3]}]
+}
+set index 0
+foreach group $groups {
+  lassign $group kind region input registers
+  set target -Inf
+  foreach other $groups at_zero [lindex $medians 0] {
+    if {[lindex $other 1] eq $region} {
+      set target [expr {max($target, $at_zero)}]
+    }
+  }
+  set best 0
+  for {set depth 1} {$depth < 3} {incr depth} {
+    if {abs([lindex $medians $depth $index] - $target) < abs([lindex $medians $best $index] - $target)} {
+      set best $depth
+    }
+  }
+  set chain [lindex $chains $index]
+  set_depth chain $best "clock_pad_$index"
+  lset chains $index $chain
+  puts [format "cts: %s %s %s, %d registers, median %.1f ps at FF with %d buffers ahead (%s; latest group %.1f)" $region $kind \
+    [[$input getInst] getName] [llength $registers] [lindex $medians $best $index] $best \
+    [join [lmap at [lindex $medians] {format %.1f [lindex $at $index]}] " / "] $target]
+  incr index
+}
+estimate_parasitics -placement
+
 # Registers off their leaves
 # The tree builder hangs a few registers on an upper tree net, or clusters a
 # lone register with a leaf far away. Each bank's ungated phase register sits
@@ -316,12 +530,6 @@ proc tree_root {net} {
     set net $up
   }
   error "cts: no root above [$net getName]"
-}
-proc sta_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-proc fast_arrival {iterm} {
-  return [get_property [sta_pin $iterm] arrival_min_rise]
 }
 proc region_of {inst} {
   if {![regexp {^([^.]+)\.} [$inst getName] match region]} {
@@ -484,6 +692,16 @@ foreach entry $own_leaves {
 puts "cts: [llength $candidates] registers off their leaves, $joined onto a nearer leaf, $own_index on leaves of their own"
 
 estimate_parasitics -placement
+detailed_placement
+
+# Scan chains in the order of the built tree's leaves, and the chain wires'
+# slew and load after the change
+source [file join $::env(FLOW_DIR) scan_order.tcl]
+scan_order [file join $::env(BUILD_DIR) scan chains.txt] [file join $out chains.txt]
+estimate_parasitics -placement
+# The flow's fanout cap, as at placement (reason in place.tcl)
+set_max_fanout 64 [current_design]
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 write_db [file join $out cts_tree.odb]
 
