@@ -90,9 +90,12 @@ CORNER_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup_corners.tcl report_corners.tcl)
 
 cts: $(BUILD)/cts/cts.odb
 
-$(BUILD)/cts/cts.odb: $(BUILD)/scan/scan.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(CORNER_SCRIPTS)
+$(BUILD)/cts/cts_tree.odb: $(BUILD)/scan/scan.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(CORNER_SCRIPTS)
 	mkdir -p $(BUILD)/cts
 	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/cts_tree.odb $(FLOW_DIR)/cts_repair.tcl $(CORNER_SCRIPTS)
+	$(OPENROAD) $(FLOW_DIR)/cts_repair.tcl 2>&1 | tee $(BUILD)/cts/cts_repair.log; exit $${PIPESTATUS[0]}
 
 route: $(BUILD)/route/route.odb
 

@@ -335,11 +335,13 @@ if {[array size error_pins] != 4} {
 # Below a region's subtree root the registers hang either behind one of its
 # clock gates or on the root's tree itself, and a gate with few registers
 # has a shallower tree than one with hundreds. Each group's median arrival
-# at FF is brought to the latest group's: a gate gets up to two buffers
+# at FF is brought to the latest group's: a gate gets up to five buffers
 # ahead of its clock pin, and the ungated registers move to one leaf buffer
-# of their own beside them, fed through up to two more from the root net.
-# All groups try each depth at once, and each keeps the depth that brings
-# its median nearest the latest group's median at no buffers.
+# of their own beside them, fed from the net of the region's nearest gate
+# through up to five more. A bank's one ungated register came out 50 ps
+# ahead of its gated ones with a leaf alone. All groups try each depth at
+# once, and each keeps the depth that brings its median nearest the latest
+# group's median at no buffers.
 proc registers_below {net} {
   set found {}
   foreach below [tree_nets $net] {
@@ -465,8 +467,9 @@ proc set_depth {chain depth name} {
   $input connect $feed
   set entry [list $input $net $buffers]
 }
+set depths 6
 set medians {}
-for {set depth 0} {$depth < 3} {incr depth} {
+for {set depth 0} {$depth < $depths} {incr depth} {
   set index 0
   foreach group $groups {
     set chain [lindex $chains $index]
@@ -487,7 +490,7 @@ foreach group $groups {
     }
   }
   set best 0
-  for {set depth 1} {$depth < 3} {incr depth} {
+  for {set depth 1} {$depth < $depths} {incr depth} {
     if {abs([lindex $medians $depth $index] - $target) < abs([lindex $medians $best $index] - $target)} {
       set best $depth
     }
@@ -508,8 +511,8 @@ estimate_parasitics -placement
 # among the bank's gated registers: the tree builder put it on the nearest
 # leaf of the ungated tree, which arrives 30 to 40 ps after the bank's own
 # leaves, and in the closure pass it came out up to 70 ps after the rest of
-# its bank at FF. Such a register (on an upper net, or over 20 um from its
-# leaf driver) joins the nearest leaf of the same tree when that leaf's
+# its bank at FF. Such a register (on an upper net, or far from its leaf
+# driver) joins the nearest leaf of the same tree when that leaf's
 # driver lies within 20 um and the leaf arrives within 10 ps of the median
 # of the register's region (its instance at the top, such as one bank's
 # engine). Otherwise it gets a leaf buffer of its own beside it, fed from the
@@ -519,6 +522,11 @@ estimate_parasitics -placement
 # estimates. The macros' clock taps are chosen before this, on the tree as
 # built.
 set own_leaf_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+# The crossbar's entry gates each clock a queue entry whose registers lie
+# along 50 um of their lanes and bank, and at 20 um half the crossbar's
+# registers came out as far leaves, with a buffer each. Only a register over
+# 40 um from its leaf driver counts as off its leaf.
+set far_leaf [expr {40 * [$block getDbUnitsPerMicron]}]
 set own_leaf_match 10.0
 set own_leaf_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 proc tree_root {net} {
@@ -576,7 +584,7 @@ foreach net [$block getNets] {
       lassign [$driver getAvgXY] found driver_x driver_y
       lassign [$iterm getAvgXY] found x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$upper || $distance > $own_leaf_reach} {
+      if {$upper || $distance > $far_leaf} {
         lappend candidates [list $iterm $net [tree_root $net] $x $y [expr {$upper ? "upper net" : "far leaf"}] $distance]
         set off 1
       }
@@ -694,41 +702,9 @@ puts "cts: [llength $candidates] registers off their leaves, $joined onto a near
 estimate_parasitics -placement
 detailed_placement
 
-# Scan chains in the order of the built tree's leaves, and the chain wires'
-# slew and load after the change
+# Scan chains in the order of the built tree's leaves. The chain edits
+# remove buffers, and the timer of this session crashed in the repair after
+# them, so the repair runs in a session of its own (flow/cts_repair.tcl).
 source [file join $::env(FLOW_DIR) scan_order.tcl]
 scan_order [file join $::env(BUILD_DIR) scan chains.txt] [file join $out chains.txt]
-estimate_parasitics -placement
-# The flow's fanout cap, as at placement (reason in place.tcl)
-set_max_fanout 64 [current_design]
-repair_design -slew_margin 20 -cap_margin 10
-detailed_placement
 write_db [file join $out cts_tree.odb]
-
-# Constraints again with the tree built: propagated clocks, and port delays
-# from the mean clock arrival at the registers, measured with the estimated
-# wires of the placed tree as sign-off measures it with the extracted ones
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_sdc $sdc
-puts "cts: before repair"
-report_worst_slack -max
-report_worst_slack -min
-
-# Repair
-# Hold gets a margin for the step from estimated to extracted wires. Hold
-# buffers also land on the macros' inputs, whose hold time is long.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_macros
-global_connect
-check_supplies
-
-write_db [file join $out cts.odb]
-
-estimate_parasitics -placement
-report_corners [file join $out timing.rpt]
-report_hold_cells [file join $out hold_cells.txt]
