@@ -485,6 +485,25 @@ check-own check-own-tests:
 
 .PHONY: check-own check-own-tests $(OWN_CHECKS) $(OWN_CHECK_TESTS)
 
+# Port transfers of release 2.0 against release 1.1 under the locked bench
+PORT_TIMING := $(CURDIR)/build/port_timing
+PORT_TRACES := $(PORT_TIMING)/r1.1/directed/trace.txt $(PORT_TIMING)/r2.0/directed/trace.txt
+
+port-timing:
+	python3 flow/port_timing.py --work $(PORT_TIMING)
+
+# The directed run's traces compare clean, and fail with one gray word changed
+port-timing-test: OWN_DIR = $(PORT_TIMING)
+port-timing-test:
+	mkdir -p $(OWN_TESTS)
+	test -f $(word 2,$(PORT_TRACES)) || python3 flow/port_timing.py --work $(PORT_TIMING) --tests +test=directed
+	python3 flow/port_timing.py --compare $(PORT_TRACES) > $(OWN_TESTS)/port-timing-same.log
+	awk '/^G /{n++} n == 300 && /^G /{$$4 = ($$4 == "ffffffffffffffff") ? "0000000000000000" : "ffffffffffffffff"} 1' \
+	  $(word 2,$(PORT_TRACES)) > $(OWN_TESTS)/word_changed.txt
+	$(call expect_failure,port-timing,'^FAIL port_timing: traces: gray word 299 differs',python3 flow/port_timing.py --compare $(word 1,$(PORT_TRACES)) $(OWN_TESTS)/word_changed.txt)
+
+.PHONY: port-timing port-timing-test
+
 # Equivalence proofs of the two surviving cell_lane mutants, and a control
 # mutant that changes an output and must fail
 mutant-proofs:

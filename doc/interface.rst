@@ -6,8 +6,9 @@ and in its register ring, in enough detail to verify the block from it. The
 arithmetic that turns edge records into gray levels is given exactly, so that
 the reference model and the RTL agree bit for bit.
 
-It describes release 1.1. Release 1.0 differs only in the quantizer's reading
-of coverage and in one status bit, as given at the end.
+It describes release 1.1. Release 2.0 differs only in cycle timing, and
+release 1.0 only in the quantizer's reading of coverage and in one status bit,
+as given at the end.
 
 Ports
 -----
@@ -581,6 +582,94 @@ Where requests meet
        offers it, and otherwise the reload brings the same holding registers
    * - Updates of one pixel from several edges
      - summed modulo 2\ :sup:`16`, in any order, with the same result
+
+Release 2.0
+-----------
+
+Release 2.0 has the ports, registers, rules and data of release 1.1, and the
+locked testbench passes on it in every run. Its edge setup pipeline is 16
+cycles shorter, because the slope divider takes 16 advances instead of 32
+(plan, Slope divider). In our runs that is the only difference seen at the
+ports. We measured it with ``make port-timing``, which runs the locked
+testbench on the RTL of both releases (6c02077 and 5bef7d5) in Verilator,
+records every transfer and every change of ``edge_ready`` and ``gray_valid``,
+and compares the two records run by run. In the workload, rate, directed,
+config and bist runs every edge record, gray word and ring word is the same
+and in the same order.
+
+The gray output of a tile can come 16 cycles sooner. With nothing else in the
+pipeline, the first word follows the ``tile_end`` record by 67 cycles instead
+of 83. In the workload and rate runs every gray word is transferred exactly
+16 cycles earlier. Where a tile's output waits for the previous tile, as for
+the first five tiles of the directed run, its words leave in the same cycles
+as in release 1.1. The 256 words of a tile take the same cycles from first to
+last.
+
+``edge_ready`` goes low sooner under back-pressure. While edge setup waits at
+a tile barrier, the records that it has taken from the edge queue stay in its
+pipeline, and each of them takes two places in the divider. The shorter divider
+holds 8 records fewer, so the queue fills 8 records earlier and ``edge_ready``
+first stays low 16 cycles earlier (8 records fewer in the workload, rate,
+directed and bist runs alike). While the queue stays full, each record is
+taken about 8 record times later than in release 1.1, which is 114 to 116
+cycles in the workload run. The update rate hardly changes. For the same
+reason a BIST start behind traffic waits 16 cycles less for the pipeline to
+empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+     - Run
+   * - ``tile_end`` transfer to first gray word, pipeline empty
+     - 83 cycles
+     - 67 cycles
+     - directed, config
+   * - Gray words of a run
+     -
+     - each 16 cycles earlier (2,560 and 7,680 words)
+     - workload, rate
+   * - First gray word to last of a tile
+     -
+     - unchanged in every tile
+     - workload, rate, directed, config, bist
+   * - Records taken before ``edge_ready`` first stays low
+     - 354, at cycle 1,037
+     - 346, at cycle 1,021
+     - workload
+   * - Record transfers while the edge queue is full
+     -
+     - up to 120 cycles later (mostly 114 or 116)
+     - workload
+   * - Updates per cycle, steady window
+     - 1.494
+     - 1.493
+     - workload
+   * - ``edge_ready`` low for a BIST start behind traffic
+     - 6,322 to 6,574 cycles
+     - 6,306 to 6,558 cycles
+     - bist
+   * - ``edge_ready`` low for BIST on an idle core
+     - 5,377 cycles, from 14 cycles after the update edge
+     - the same
+     - bist
+   * - ``edge_ready`` rise after ``rst_n`` release
+     - 258 cycles, later where a ring reset or BIST holds it
+     - the same after all 39 of them
+     - directed, resets, bist
+   * - First tile to use each configuration
+     - its offset from the update edge
+     - the same tile and offset
+     - config
+
+The ring port is unchanged. Its words read by capture are the same, and
+their cycles move only where the testbench starts an access after an output
+event. The random and resets runs pass in both releases, but give no figures
+here. Their random draws are shared by processes that wait on the ports, and
+their core resets wait for output progress, so the stimulus itself differs
+from the first transfer that moves.
 
 Release 1.0
 -----------
