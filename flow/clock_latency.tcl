@@ -44,6 +44,35 @@ if {$spef ne ""} {
 set ::clock_tree_built 1
 read_sdc [file join $flow_dir sdc $mode.sdc]
 
+# Clock gates held open
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1
+# (in shift mode test_mode holds the core reset low, and so the crossbar's
+# flight gate, enabled by ~rst, open). The gate is a buffer then, and its
+# CLK to GCLK arc is the same, so the held pin is set to 0 here while the
+# other stays free.
+set opened 0
+foreach inst [get_cells -hierarchical *] {
+  if {![string match ICG* [get_name [$inst cell]]]} {
+    continue
+  }
+  set name [get_full_name $inst]
+  set enable [sta::pin_sim_logic_value [get_pins $name/ENA]]
+  set test [sta::pin_sim_logic_value [get_pins $name/SE]]
+  if {$enable eq "1" && $test eq "1"} {
+    error "clock_latency: $name has ENA and SE held at 1 in $mode"
+  }
+  foreach {pin value other} [list ENA $enable $test SE $test $enable] {
+    if {$value eq "1"} {
+      if {$other ne "X"} {
+        error "clock_latency: $name has $pin held at 1 and the other enable held at $other in $mode"
+      }
+      set_case_analysis 0 [get_pins $name/$pin]
+      puts "clock_latency: $name/$pin held at 1 in $mode, measured as an open gate"
+      incr opened
+    }
+  }
+}
+
 # Clock buffers and inverters of the tree
 set tree_cells 0
 foreach net [$block getNets] {
@@ -98,4 +127,4 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 close $file
-puts "clock_latency: $mode $corner, $tree_cells tree cells, $unclocked clock pins without a propagated clock"
+puts "clock_latency: $mode $corner, $tree_cells tree cells, $opened gates held open, $unclocked clock pins without a propagated clock"

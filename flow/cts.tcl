@@ -76,6 +76,80 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Latency balancing buffers
+# The tree builder's latency balancing misjudges the gated branches. With
+# 114 gates it put up to nine delay buffers ahead of each crossbar entry
+# gate, whose registers then came 190 ps after the ungated ones at SS. Its
+# delay buffers are taken out, and the gated branches are balanced below on
+# the timer's arrivals.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "cts: $removed delay buffers of the tree builder removed"
+
+# Bank subtrees flat
+# The tree builder put two levels of buffers under each bank buffer for its
+# seven gates and one register, which lie within the channel. They hang on
+# the bank buffer directly, which saves about 30 ps at FF on every bank
+# register.
+for {set bank 0} {$bank < 4} {incr bank} {
+  set bank_net [$block findNet "clock_bank_$bank"]
+  set nets [list $bank_net]
+  set sinks {}
+  set buffers {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clkload* [$inst getName]]} {
+        lappend buffers $inst
+      } elseif {[string match BUF* $master]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach inst $buffers {
+    set output [$inst findITerm Y]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $bank_net} {
+      $iterm disconnect
+      $iterm connect $bank_net
+    }
+  }
+  puts "cts: bank $bank, [llength $sinks] clock sinks on clock_bank_$bank, [llength $buffers] tree cells removed"
+}
+
 # Register leaves with slow clock pins
 # Gated branches with few registers far apart (the BIST flags sit beside
 # their macros) end in leaf nets whose sinks lie far from the driver or far
@@ -330,24 +404,56 @@ if {[array size error_pins] != 4} {
   error "cts: error registers found for [array size error_pins] row quantizers, not 4"
 }
 
-# Register spread of each bank and of the ring
-# The register spread of each bank and of the ring is bounded at FF (doc/plan.rst).
-# Below a region's subtree root the registers hang either behind one of its
-# clock gates or on the root's tree itself, and a gate with few registers
-# has a shallower tree than one with hundreds. Each group's median arrival
-# at FF is brought to the latest group's: a gate gets up to five buffers
-# ahead of its clock pin, and the ungated registers move to one leaf buffer
-# of their own beside them, fed from the net of the region's nearest gate
-# through up to five more. A bank's one ungated register came out 50 ps
-# ahead of its gated ones with a leaf alone. All groups try each depth at
-# once, and each keeps the depth that brings its median nearest the latest
-# group's median at no buffers.
-proc registers_below {net} {
+# Clock gate drive
+# The RTL's gates are ICGx2, and the tree builder hangs its subtree on the
+# gate as it is. A gate whose output slew is over 50 ps at SS (up to 145 ps
+# on the crossbar's entry gates) is swapped for ICGx4, or ICGx5 if that is
+# still over.
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc fast_arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_min_rise]
+}
+proc gate_slew {inst} {
+  return [get_property [sta_pin [$inst findITerm GCLK]] slew_max]
+}
+set_propagated_clock [all_clocks]
+foreach size {4 5} {
+  estimate_parasitics -placement
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [gate_slew $inst] > 50.0} {
+      $inst swapMaster [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_L]
+      incr swapped
+    }
+  }
+  puts "cts: $swapped clock gates to ICGx$size"
+}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [gate_slew $inst] > 50.0} {
+    puts [format "cts: %s output slew %.1f ps as %s" [$inst getName] [gate_slew $inst] [[$inst getMaster] getName]]
+  }
+}
+
+# Gated branches
+# Below a subtree root, registers hang either behind a clock gate or on the
+# root's own tree, and a gate with few registers has a shallower tree than
+# one with hundreds. Each group is brought to a target median arrival at FF
+# by a chain of buffers ahead of its input pin: a gate's clock pin, a bank
+# subtree's buffer, the root of the ungated registers' tree, or a leaf
+# buffer of their own beside a bank's or the ring's ungated registers. All groups try each depth at once, and
+# each keeps the depth that brings its median nearest its target.
+proc registers_below {net {through_gates 0}} {
   set found {}
   foreach below [tree_nets $net] {
     foreach iterm [$below getITerms] {
-      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set inst [$iterm getInst]
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         lappend found $iterm
+      } elseif {$through_gates && [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found {*}[registers_below [[$inst findITerm GCLK] getNet] 1]
       }
     }
   }
@@ -356,89 +462,6 @@ proc registers_below {net} {
 proc median_arrival {iterms} {
   set sorted [lsort -real [lmap iterm $iterms {fast_arrival $iterm}]]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-proc sta_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-proc fast_arrival {iterm} {
-  return [get_property [sta_pin $iterm] arrival_min_rise]
-}
-set pad_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set balance_regions {}
-for {set bank 0} {$bank < 4} {incr bank} {
-  lappend balance_regions "g_bank\[$bank\]" [$block findNet "clock_bank_$bank"]
-}
-lappend balance_regions u_config_ring [[$block findBTerm ring_clk] getNet]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set groups {}
-set pad_index 0
-foreach {region root} $balance_regions {
-  set free {}
-  foreach net [tree_nets $root] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name [string map {\\ {}} [$inst getName]]
-      if {[string first "$region." $name] != 0} {
-        continue
-      }
-      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set registers [registers_below [[$inst findITerm GCLK] getNet]]
-        if {[llength $registers]} {
-          lappend groups [list gate $region $iterm $registers]
-        }
-      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend free $iterm
-      }
-    }
-  }
-  if {[llength $free]} {
-    # One leaf buffer beside the ungated registers, fed from the root
-    set x_sum 0
-    set y_sum 0
-    foreach iterm $free {
-      lassign [$iterm getAvgXY] found x y
-      incr x_sum $x
-      incr y_sum $y
-    }
-    set x [expr {$x_sum / [llength $free]}]
-    set y [expr {$y_sum / [llength $free]}]
-    # Fed from the net of the region's nearest gate, at the gates' depth
-    set feed $root
-    set feed_distance Inf
-    foreach group $groups {
-      lassign $group kind group_region input
-      if {$kind ne "gate" || $group_region ne $region} {
-        continue
-      }
-      lassign [$input getAvgXY] found gate_x gate_y
-      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
-      if {$distance < $feed_distance} {
-        set feed [$input getNet]
-        set feed_distance $distance
-      }
-    }
-    set buffer [odb::dbInst_create $block $pad_buffer "clock_free_leaf_$pad_index"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clock_free_$pad_index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach iterm $free {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lappend groups [list free $region [$buffer findITerm A] $free]
-    incr pad_index
-  }
-}
-# Depths 0, 1 and 2: each group's input pin hangs on a chain of that many
-# buffers from the net it had, placed beside the pin.
-set chains {}
-foreach group $groups {
-  lassign $group kind region input registers
-  lappend chains [list $input [$input getNet] {}]
 }
 proc set_depth {chain depth name} {
   upvar $chain entry
@@ -467,43 +490,174 @@ proc set_depth {chain depth name} {
   $input connect $feed
   set entry [list $input $net $buffers]
 }
-set depths 6
-set medians {}
-for {set depth 0} {$depth < $depths} {incr depth} {
+# groups: {label input registers target}, where a target of "" means the
+# latest median at no buffers among the groups of the same label
+set pad_index 0
+proc balance {groups prefix {depths 6}} {
+  global pad_index
+  set chains {}
+  foreach group $groups {
+    set input [lindex $group 1]
+    lappend chains [list $input [$input getNet] {}]
+  }
+  set medians {}
+  for {set depth 0} {$depth < $depths} {incr depth} {
+    set index 0
+    foreach group $groups {
+      set chain [lindex $chains $index]
+      set_depth chain $depth "${prefix}_[expr {$pad_index + $index}]"
+      lset chains $index $chain
+      incr index
+    }
+    estimate_parasitics -placement
+    lappend medians [lmap group $groups {median_arrival [lindex $group 2]}]
+  }
   set index 0
   foreach group $groups {
+    lassign $group label input registers target
+    if {$target eq ""} {
+      set target -Inf
+      foreach other $groups at_zero [lindex $medians 0] {
+        if {[lindex $other 0] eq $label} {
+          set target [expr {max($target, $at_zero)}]
+        }
+      }
+    }
+    set best 0
+    for {set depth 1} {$depth < $depths} {incr depth} {
+      if {abs([lindex $medians $depth $index] - $target) < abs([lindex $medians $best $index] - $target)} {
+        set best $depth
+      }
+    }
     set chain [lindex $chains $index]
-    set_depth chain $depth "clock_pad_$index"
+    set_depth chain $best "${prefix}_[expr {$pad_index + $index}]"
     lset chains $index $chain
+    puts [format "cts: %s %s, %d registers, median %.1f ps at FF with %d buffers ahead (%s; target %.1f)" $label \
+      [[$input getInst] getName] [llength $registers] [lindex $medians $best $index] $best \
+      [join [lmap at $medians {format %.1f [lindex $at $index]}] " / "] $target]
     incr index
   }
+  incr pad_index [llength $groups]
   estimate_parasitics -placement
-  lappend medians [lmap group $groups {median_arrival [lindex $group 3]}]
 }
-set index 0
-foreach group $groups {
-  lassign $group kind region input registers
-  set target -Inf
-  foreach other $groups at_zero [lindex $medians 0] {
-    if {[lindex $other 1] eq $region} {
-      set target [expr {max($target, $at_zero)}]
-    }
-  }
-  set best 0
-  for {set depth 1} {$depth < $depths} {incr depth} {
-    if {abs([lindex $medians $depth $index] - $target) < abs([lindex $medians $best $index] - $target)} {
-      set best $depth
-    }
-  }
-  set chain [lindex $chains $index]
-  set_depth chain $best "clock_pad_$index"
-  lset chains $index $chain
-  puts [format "cts: %s %s %s, %d registers, median %.1f ps at FF with %d buffers ahead (%s; latest group %.1f)" $region $kind \
-    [[$input getInst] getName] [llength $registers] [lindex $medians $best $index] $best \
-    [join [lmap at [lindex $medians] {format %.1f [lindex $at $index]}] " / "] $target]
-  incr index
+
+# Banks and the ring first, each group to the region's latest
+set pad_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balance_regions {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  lappend balance_regions "g_bank\[$bank\]" [$block findNet "clock_bank_$bank"]
 }
+lappend balance_regions u_config_ring [[$block findBTerm ring_clk] getNet]
 estimate_parasitics -placement
+set groups {}
+set free_index 0
+foreach {region root} $balance_regions {
+  set free {}
+  set gates {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string first "$region." [string map {\\ {}} [$inst getName]]] != 0} {
+        continue
+      }
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set registers [registers_below [[$inst findITerm GCLK] getNet]]
+        if {[llength $registers]} {
+          lappend gates $iterm
+          lappend groups [list $region $iterm $registers ""]
+        }
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend free $iterm
+      }
+    }
+  }
+  if {[llength $free]} {
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $free {
+      lassign [$iterm getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set x [expr {$x_sum / [llength $free]}]
+    set y [expr {$y_sum / [llength $free]}]
+    # Fed from the net of the region's nearest gate, at the gates' depth
+    set feed $root
+    set feed_distance Inf
+    foreach gate $gates {
+      lassign [$gate getAvgXY] found gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$distance < $feed_distance} {
+        set feed [$gate getNet]
+        set feed_distance $distance
+      }
+    }
+    set buffer [odb::dbInst_create $block $pad_buffer "clock_free_leaf_$free_index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clock_free_$free_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $free {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend groups [list $region [$buffer findITerm A] $free ""]
+    incr free_index
+  }
+}
+balance $groups clock_pad
+
+# Then the core clock's gates and bank subtrees and its ungated registers,
+# all to the latest of them. The ungated registers hang on one tree of their
+# own below the port, which is padded at its root.
+set clock_root [[$block findBTerm clk] getNet]
+set groups {}
+foreach net [tree_nets $clock_root] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"
+        && [string first "g_bank\[" [string map {\\ {}} [$inst getName]]] != 0} {
+      set registers [registers_below [[$inst findITerm GCLK] getNet] 1]
+      if {[llength $registers]} {
+        lappend groups [list clk $iterm $registers ""]
+      }
+    }
+  }
+}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set buffer [$block findInst "clock_bank_buffer_$bank"]
+  lappend groups [list clk [$buffer findITerm A] [registers_below [[$buffer findITerm Y] getNet] 1] ""]
+}
+set ungated_roots {}
+foreach iterm [$clock_root getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![is_buffer_or_inverter $inst]} {
+    continue
+  }
+  set below [[$inst findITerm Y] getNet]
+  set gated 0
+  foreach net [tree_nets $below] {
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && ([string match ICG* [[[$sink getInst] getMaster] getName]] || [[$sink getInst] getName] in {clock_bank_buffer_0 clock_bank_buffer_1 clock_bank_buffer_2 clock_bank_buffer_3})} {
+        set gated 1
+      }
+    }
+  }
+  if {!$gated} {
+    set registers [registers_below $below]
+    if {[llength $registers]} {
+      lappend ungated_roots $iterm
+      lappend groups [list clk $iterm $registers ""]
+    }
+  }
+}
+if {[llength $ungated_roots] != 1} {
+  error "cts: [llength $ungated_roots] trees of ungated registers below the clk port, one expected"
+}
+puts "cts: ungated registers of clk below [[$ungated_roots getInst] getName], [llength [lindex $groups end 2]] registers"
+balance $groups clock_gate_pad 12
 
 # Registers off their leaves
 # The tree builder hangs a few registers on an upper tree net, or clusters a
