@@ -492,3 +492,16 @@ mutant-proofs:
 	python3 formal/prove.py --out $(CURDIR)/build/formal
 
 .PHONY: mutant-proofs
+
+# Ring updates that come while a transfer to the core is in flight. The test
+# target runs on the RTL; the mutant target runs on the surviving config_ring
+# mutant of sign-off's draw, where both parts of the test must fail.
+ring-transfer-test:
+	python3 tests/ring_transfer.py --work $(CURDIR)/build/ring_transfer/rtl
+
+ring-transfer-test-mutant: OWN_DIR = $(CURDIR)/build/ring_transfer
+ring-transfer-test-mutant:
+	mkdir -p $(OWN_TESTS)
+	$(call expect_failure,ring-transfer-mutant,'^FAIL ring_transfer: back-to-back updates and updates in core reset;',python3 tests/ring_transfer.py --mutant --work $(OWN_TESTS)/ring_transfer)
+
+.PHONY: ring-transfer-test ring-transfer-test-mutant

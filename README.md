@@ -113,7 +113,7 @@ power, so a lock or goal item of an old release can fail where it passed.
 | `rtl/` | SystemVerilog of release 2.0, one module per file; `LANES` is in `drumlin_pkg` |
 | `tb/` | self-checking testbench and the project's own SRAM models |
 | `model/` | bit-exact Python reference model and its self-tests |
-| `tests/` | vector generator and generated test cases |
+| `tests/` | vector generator, generated test cases and the ring transfer bench |
 | `formal/` | equivalence proofs of the surviving mutants |
 | `flow/` | Tcl flow library, SDC by mode, own checks |
 | `views/` | abstract LEF of release 1.0 and Liberty models of release 1.1, written by `make views`; 2.0's follow its layout |
@@ -178,7 +178,11 @@ netlist, through the register ring) and `make check-ir`. Each has a `-test`
 target that shows it failing on a broken input. `make hold-classes
 HOLD_DB=...` breaks the hold cells of a database down by path class, and
 `make mutant-proofs` proves the two surviving lane mutants equivalent (about
-3 minutes, SymbiYosys with Yices).
+3 minutes, SymbiYosys with Yices). `make ring-transfer-test` runs a directed
+bench of ring updates that come while a transfer to the core is in its
+handshake, once as two updates in a row and once as two updates during a
+core reset, and `make ring-transfer-test-mutant` shows it failing on the
+surviving config_ring mutant (about 12 s each, Verilator).
 
 ## Open items
 
@@ -190,9 +194,12 @@ HOLD_DB=...` breaks the hold cells of a database down by path class, and
   the derived 20 ps (runs/14); 2.0 builds a new tree.
 - Mutants: sign-off's draw on the 2.0 RTL passes its bars with three
   survivors. Two are the lane walk mutants that `make mutant-proofs` proves
-  equivalent (rtl/cell_lane.sv lines 121 and 235). The third is new:
-  `transfer_want <= 1'b1` stuck at 0 in rtl/config_ring.sv line 140. No case
-  catches it yet, and it is not proven equivalent.
+  equivalent (rtl/cell_lane.sv lines 121 and 235). The third, at
+  rtl/config_ring.sv line 140, holds the value that `transfer_want` keeps
+  when there is no update at 0, so an update request lasts one ring cycle
+  and is lost when a transfer is still in its handshake. It is not
+  equivalent, and `make ring-transfer-test` catches it, but that bench is
+  not one of sign-off's, so the mutant still survives sign-off's draw.
 - The core reset check (`make check-reset-traffic`) finds no access in the
   first cycle after a core reset ends: the locked bench makes none there, and
   the design holds `edge_ready` low through its clear pass.
