@@ -32,6 +32,12 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# Ring updates that meet a transfer still in its handshake, which the
+# locked bench never sends, so that mutant 29 of the draw is caught
+[[extra_bench]]
+top = "ring_transfer_tb"
+files = ["tests/ring_transfer_tb.sv"]
+
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
