@@ -45,31 +45,32 @@ set ::clock_tree_built 1
 read_sdc [file join $flow_dir sdc $mode.sdc]
 
 # Clock gates held open
-# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1
-# (in shift mode test_mode holds the core reset low, and so the crossbar's
-# flight gate, enabled by ~rst, open). The gate is a buffer then, and its
-# CLK to GCLK arc is the same, so the held pin is set to 0 here while the
-# other stays free.
-set opened 0
-foreach inst [get_cells -hierarchical *] {
-  if {![string match ICG* [get_name [$inst cell]]]} {
-    continue
-  }
-  set name [get_full_name $inst]
-  set enable [sta::pin_sim_logic_value [get_pins $name/ENA]]
-  set test [sta::pin_sim_logic_value [get_pins $name/SE]]
-  if {$enable eq "1" && $test eq "1"} {
-    error "clock_latency: $name has ENA and SE held at 1 in $mode"
-  }
-  foreach {pin value other} [list ENA $enable $test SE $test $enable] {
-    if {$value eq "1"} {
-      if {$other ne "X"} {
-        error "clock_latency: $name has $pin held at 1 and the other enable held at $other in $mode"
-      }
-      set_case_analysis 0 [get_pins $name/$pin]
-      puts "clock_latency: $name/$pin held at 1 in $mode, measured as an open gate"
-      incr opened
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1.
+# In shift mode test_mode holds the core reset low and so the crossbar's
+# flight gate, enabled by ~rst, open, and its 16 registers show no clock.
+# No clock path passes through logic that test_mode selects, so its case
+# analysis is lifted for the measurement when it holds a gate open.
+proc held_gates {} {
+  set held {}
+  foreach inst [get_cells -hierarchical *] {
+    if {![string match ICG* [get_name [$inst cell]]]} {
+      continue
     }
+    set name [get_full_name $inst]
+    foreach pin {ENA SE} {
+      if {[sta::pin_sim_logic_value [get_pins $name/$pin]] eq "1"} {
+        lappend held $name/$pin
+      }
+    }
+  }
+  return $held
+}
+set opened [llength [held_gates]]
+if {$opened} {
+  puts "clock_latency: [join [held_gates] {, }] held at 1 in $mode, test_mode's case analysis lifted"
+  unset_case_analysis [get_ports test_mode]
+  if {[llength [held_gates]]} {
+    error "clock_latency: [join [held_gates] {, }] still held at 1 in $mode"
   }
 }
 

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # the tree builder gives every register of the bank one subtree there. In
 # release 1.0 one bank register hung on a leaf fed from a long upper net and
 # came out 31.4 ps from the rest of its bank.
-set bank_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set bank_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set clock_net [[$block findBTerm clk] getNet]
 set bank_nets {}
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -150,6 +150,39 @@ for {set bank 0} {$bank < 4} {incr bank} {
   puts "cts: bank $bank, [llength $sinks] clock sinks on clock_bank_$bank, [llength $buffers] tree cells removed"
 }
 
+# Bank buffers one level up
+# The tree builder takes the bank buffers for leaves of its gate tree, one
+# level deeper than the banks need. Each is fed from the net above its
+# driver, about 35 ps earlier at FF, and a driver left without loads goes.
+for {set bank 0} {$bank < 4} {incr bank} {
+  set input [[$block findInst "clock_bank_buffer_$bank"] findITerm A]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "cts: bank $bank buffer stays on [$net getName]"
+    continue
+  }
+  set above [[[$driver getInst] findITerm A] getNet]
+  $input disconnect
+  $input connect $above
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+  puts "cts: bank $bank buffer from [$above getName], one level above [expr {$loads ? [$net getName] : {its former driver}}]"
+}
+
 # Register leaves with slow clock pins
 # Gated branches with few registers far apart (the BIST flags sit beside
 # their macros) end in leaf nets whose sinks lie far from the driver or far
@@ -164,6 +197,7 @@ set leaf_slew 45.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set split_index 0
+set replaced {}
 foreach net [$block getNets] {
   set driver ""
   set sinks {}
@@ -202,6 +236,14 @@ foreach net [$block getNets] {
     lappend run $sink
   }
   lappend runs $run
+  # The run buffers take the leaf driver's place, fed from the net above it,
+  # so the registers stay at the leaf's depth. Below a clock gate they hang
+  # under the leaf.
+  set feed $net
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set feed [[$driver findITerm A] getNet]
+    lappend replaced $driver $net
+  }
   foreach run $runs {
     set x_sum 0
     set y_sum 0
@@ -214,7 +256,7 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
     set leaf_net [odb::dbNet_create $block "clock_leaf_$split_index"]
     $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $leaf_net
     foreach sink $run {
       [lindex $sink 2] disconnect
@@ -224,6 +266,15 @@ foreach net [$block getNets] {
   }
   puts [format "cts: %s (%d sinks, %.1f ps) split into %d runs (%.1f x %.1f um)" [$net getName] \
     [llength $sinks] $worst_slew [llength $runs] [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]]
+}
+foreach {driver net} $replaced {
+  foreach iterm [$net getITerms] {
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
 }
 
 # Each macro gets a clock buffer of its own beside its clock pin, fed from the
@@ -319,26 +370,6 @@ proc tap_points {root point reach} {
   return $best
 }
 
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set index 0
-foreach {iterm root} $macro_clocks {
-  lassign [$iterm getAvgXY] found x y
-  lassign [tap_points $root [$iterm getAvgXY] [expr {80 * [$block getDbUnitsPerMicron]}]] best best_distance
-  if {$best eq ""} {
-    error "cts: no clock tap for [[$iterm getInst] getName]"
-  }
-  set buffer [odb::dbInst_create $block $clock_buffer "macro_clock_buffer_$index"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "macro_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "cts: %s/%s buffered from %s, tap %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
-  incr index
-}
 
 # Error registers of each row quantizer
 # The error loop of a row quantizer closes in one cycle through its 14 error
@@ -459,8 +490,11 @@ proc registers_below {net {through_gates 0}} {
   }
   return $found
 }
-proc median_arrival {iterms} {
-  set sorted [lsort -real [lmap iterm $iterms {fast_arrival $iterm}]]
+proc slow_arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+proc median_arrival {iterms {side min}} {
+  set sorted [lsort -real [lmap iterm $iterms {expr {$side eq "min" ? [fast_arrival $iterm] : [slow_arrival $iterm]}}]]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 proc set_depth {chain depth name} {
@@ -493,7 +527,7 @@ proc set_depth {chain depth name} {
 # groups: {label input registers target}, where a target of "" means the
 # latest median at no buffers among the groups of the same label
 set pad_index 0
-proc balance {groups prefix {depths 6}} {
+proc balance {groups prefix {depths 6} {side min}} {
   global pad_index
   set chains {}
   foreach group $groups {
@@ -510,7 +544,7 @@ proc balance {groups prefix {depths 6}} {
       incr index
     }
     estimate_parasitics -placement
-    lappend medians [lmap group $groups {median_arrival [lindex $group 2]}]
+    lappend medians [lmap group $groups {median_arrival [lindex $group 2] $side}]
   }
   set index 0
   foreach group $groups {
@@ -532,8 +566,8 @@ proc balance {groups prefix {depths 6}} {
     set chain [lindex $chains $index]
     set_depth chain $best "${prefix}_[expr {$pad_index + $index}]"
     lset chains $index $chain
-    puts [format "cts: %s %s, %d registers, median %.1f ps at FF with %d buffers ahead (%s; target %.1f)" $label \
-      [[$input getInst] getName] [llength $registers] [lindex $medians $best $index] $best \
+    puts [format "cts: %s %s, %d registers, median %.1f ps at %s with %d buffers ahead (%s; target %.1f)" $label \
+      [[$input getInst] getName] [llength $registers] [lindex $medians $best $index] [expr {$side eq "min" ? "FF" : "SS"}] $best \
       [join [lmap at $medians {format %.1f [lindex $at $index]}] " / "] $target]
     incr index
   }
@@ -557,7 +591,9 @@ foreach {region root} $balance_regions {
   foreach net [tree_nets $root] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[string first "$region." [string map {\\ {}} [$inst getName]]] != 0} {
+      # Every register of ring_clk belongs to the ring, its reset
+      # synchronizer included.
+      if {$region ne "u_config_ring" && [string first "$region." [string map {\\ {}} [$inst getName]]] != 0} {
         continue
       }
       if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -609,9 +645,87 @@ foreach {region root} $balance_regions {
 }
 balance $groups clock_pad
 
+# Bank leaves
+# Inside one gate's subtree the leaves still differ by up to 25 ps at FF
+# (a leaf driver with a long wire against one with a short one). In each
+# bank the leaf drivers go to BUFx12, and a leaf whose registers' median
+# lies over 4 ps before the bank's target gets a chain of buffers up to it.
+# The target is the upper quartile of the bank's leaf medians, or 7 ps before
+# the latest, whichever is later.
+proc leaf_nets {root} {
+  set found {}
+  foreach net [tree_nets $root] {
+    set registers {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [string match clkload* [$inst getName]]} {
+        continue
+      }
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend registers $iterm
+      } else {
+        set other 1
+      }
+    }
+    if {[llength $registers] && !$other} {
+      lappend found [list $net $registers]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found {*}[leaf_nets [[$inst findITerm GCLK] getNet]]
+      }
+    }
+  }
+  return $found
+}
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set bank_leaves {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  foreach leaf [leaf_nets [$block findNet "clock_bank_$bank"]] {
+    set driver [[lindex $leaf 0] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUFx(4|8)_} [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] swapMaster $leaf_master
+    }
+    lappend bank_leaves $bank $leaf
+  }
+}
+estimate_parasitics -placement
+set groups {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set medians {}
+  foreach {leaf_bank leaf} $bank_leaves {
+    if {$leaf_bank == $bank} {
+      lappend medians [median_arrival [lindex $leaf 1]]
+    }
+  }
+  set sorted [lsort -real $medians]
+  set target [expr {max([lindex $sorted [expr {(3 * [llength $sorted]) / 4}]], [lindex $sorted end] - 7.0)}]
+  set index 0
+  foreach {leaf_bank leaf} $bank_leaves {
+    if {$leaf_bank != $bank} {
+      continue
+    }
+    lassign $leaf net registers
+    set median [lindex $medians $index]
+    incr index
+    set driver [$net getFirstOutput]
+    if {$median < $target - 4.0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend groups [list "g_bank\[$bank\] leaf" [[$driver getInst] findITerm A] $registers $target]
+    }
+  }
+  puts [format "cts: bank %d, %d leaves, medians %.1f to %.1f ps at FF, target %.1f" $bank [llength $medians] \
+    [lindex $sorted 0] [lindex $sorted end] $target]
+}
+if {[llength $groups]} {
+  balance $groups clock_leaf_pad 4
+}
+
 # Then the core clock's gates and bank subtrees and its ungated registers,
-# all to the latest of them. The ungated registers hang on one tree of their
-# own below the port, which is padded at its root.
+# all to the latest of them at SS, where the whole-clock and insertion
+# bounds are. The ungated registers hang on one tree of their own below the
+# port, which is padded at its root.
 set clock_root [[$block findBTerm clk] getNet]
 set groups {}
 foreach net [tree_nets $clock_root] {
@@ -657,7 +771,52 @@ if {[llength $ungated_roots] != 1} {
   error "cts: [llength $ungated_roots] trees of ungated registers below the clk port, one expected"
 }
 puts "cts: ungated registers of clk below [[$ungated_roots getInst] getName], [llength [lindex $groups end 2]] registers"
-balance $groups clock_gate_pad 12
+balance $groups clock_gate_pad 12 max
+
+# Macro clock buffers, on the tree as balanced
+set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+set macro_buffers {}
+foreach {iterm root} $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
+  if {[regexp {^g_bank\\?\[(\d)\\?\]\.} [[$iterm getInst] getName] match bank]} {
+    set best [$block findNet "clock_bank_$bank"]
+    lassign [[[$block findInst "clock_bank_buffer_$bank"] findITerm Y] getAvgXY] found tap_x tap_y
+    set best_distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+  } else {
+    lassign [tap_points $root [$iterm getAvgXY] [expr {80 * [$block getDbUnitsPerMicron]}]] best best_distance
+  }
+  if {$best eq ""} {
+    error "cts: no clock tap for [[$iterm getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer "macro_clock_buffer_$index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "macro_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "cts: %s/%s buffered from %s, tap %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+  lappend macro_buffers $buffer $iterm
+  incr index
+}
+# Each macro is then brought to 30 ps ahead of its region's median at FF, the
+# bank macros from their bank buffer and the queue macros from their tap.
+set groups {}
+foreach {buffer iterm} $macro_buffers {
+  set name [string map {\\ {}} [[$iterm getInst] getName]]
+  set region [expr {[string match g_bank* $name] ? [lindex [split $name .] 0] : "u_edge_queue"}]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string first "$region." [string map {\\ {}} [$inst getName]]] == 0 && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend registers [$inst findITerm CLK]
+    }
+  }
+  lappend groups [list macro [$buffer findITerm A] [list $iterm] [expr {[median_arrival $registers] - 30.0}]]
+}
+balance $groups clock_macro_pad
 
 # Registers off their leaves
 # The tree builder hangs a few registers on an upper tree net, or clusters a
@@ -795,60 +954,43 @@ foreach entry $candidates {
   [$buffer findITerm Y] connect $own_net
   $iterm disconnect
   $iterm connect $own_net
-  lappend own_leaves [list $iterm $buffer $feed $target $name $kind $from $distance $leaf_arrival $leaf_distance]
+  lappend own_leaves [list $iterm $buffer $feed $target $name $kind $from $distance $leaf_arrival $leaf_distance $leaf_net]
   incr own_index
 }
-# Each own leaf is tried on the net that feeds the nearest leaf and on the
-# two nets above it, all own leaves at once for each step up, and keeps the
-# net that brought its register nearest its region's median.
-set trials {}
+# Each own leaf hangs beside the nearest leaf, from the net that feeds it,
+# and gets the chain of buffers that brings its register nearest the median
+# of that leaf's registers, at FF in a bank, whose bound is set there, and at
+# SS elsewhere, where the insertion and whole-clock bounds are. A crossbar
+# register matched at FF came out 40 ps after its leaf at SS, behind a long
+# wire.
+set groups {}
+set slow_groups {}
 foreach entry $own_leaves {
-  lassign $entry iterm buffer feed target
-  set nets [list $feed]
-  set net $feed
-  while {[llength $nets] < 3} {
-    set up [parent_net $net]
-    if {$up eq $net} {
-      break
-    }
-    lappend nets $up
-    set net $up
-  }
-  lappend trials $nets
-}
-set measured [lrepeat [llength $own_leaves] {}]
-for {set level 0} {$level < 3} {incr level} {
-  foreach entry $own_leaves nets $trials {
-    set input [[lindex $entry 1] findITerm A]
-    $input disconnect
-    $input connect [lindex $nets [expr {min($level, [llength $nets] - 1)}]]
-  }
-  estimate_parasitics -placement
-  set index 0
-  foreach entry $own_leaves {
-    lset measured $index [concat [lindex $measured $index] [fast_arrival [lindex $entry 0]]]
-    incr index
-  }
-}
-foreach entry $own_leaves nets $trials arrivals $measured {
-  lassign $entry iterm buffer feed target
-  set best 0
-  if {$target ne ""} {
-    for {set level 1} {$level < [llength $nets]} {incr level} {
-      if {abs([lindex $arrivals $level] - $target) < abs([lindex $arrivals $best] - $target)} {
-        set best $level
-      }
+  lassign $entry iterm buffer feed target name kind from distance leaf_arrival leaf_distance leaf_net
+  set registers {}
+  foreach sink [$leaf_net getITerms] {
+    if {[regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]] && [[$sink getMTerm] getSigType] eq "CLOCK"} {
+      lappend registers $sink
     }
   }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [lindex $nets $best]
+  if {[string match g_bank* [region_of [$iterm getInst]]]} {
+    set leaf_median [expr {[llength $registers] ? [median_arrival $registers] : $leaf_arrival}]
+    lappend groups [list own [$buffer findITerm A] [list $iterm] $leaf_median]
+  } else {
+    set leaf_median [expr {[llength $registers] ? [median_arrival $registers max] : [slow_arrival $leaf_driver]}]
+    lappend slow_groups [list own [$buffer findITerm A] [list $iterm] $leaf_median]
+  }
 }
-estimate_parasitics -placement
+if {[llength $groups]} {
+  balance $groups clock_own_pad
+}
+if {[llength $slow_groups]} {
+  balance $slow_groups clock_own_slow_pad 6 max
+}
 foreach entry $own_leaves {
   lassign $entry iterm buffer feed target name kind from distance leaf_arrival leaf_distance
-  puts [format "cts: %s off its %s %s (%.1f um), own leaf fed from %s at %.1f ps (region median %s ps, nearest leaf %.1f ps at %.1f um)" \
-    $name $kind [$from getName] [ord::dbu_to_microns $distance] [[[$buffer findITerm A] getNet] getName] \
+  puts [format "cts: %s off its %s %s (%.1f um), own leaf at %.1f ps (region median %s ps, nearest leaf %.1f ps at %.1f um)" \
+    $name $kind [$from getName] [ord::dbu_to_microns $distance] \
     [fast_arrival $iterm] [expr {$target eq "" ? "-" : [format %.1f $target]}] $leaf_arrival [ord::dbu_to_microns $leaf_distance]]
 }
 puts "cts: [llength $candidates] registers off their leaves, $joined onto a nearer leaf, $own_index on leaves of their own"
