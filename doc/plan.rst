@@ -276,28 +276,55 @@ average, because the 5% derate falls on the clock paths that launch and
 capture do not share. Of its 3,920 hold cells, 3,426 sat on scan hops, so the
 chains now keep the flops of each clock gate together.
 
-The tree builder does not meet these bounds alone. In the closure pass each
-bank's phase register, the one register of a bank engine that no clock gate
-drives, hung on a leaf of the ungated tree up to 32 um away or on an upper
-net of it, and came out up to 70 ps after the rest of its bank at FF; the
-ungated tree reaches the bank row 20 to 40 ps after the banks' own gated
-leaves. The error registers of one row quantizer lay on four to six leaves.
-The tree stage therefore edits the built tree before its repair:
+Release 2.0 has 114 clock gates where release 1.0 had 13, and the tree
+builder handles them poorly. It takes every gate's clock pin for a sink with
+no delay below it, and its latency balancing put up to nine delay buffers
+ahead of the crossbar's entry gates, whose registers then came 190 ps after
+the ungated ones at SS. The bank bound was missed in release 1.0 (31.4 ps in
+bank 2) because one register of the bank hung on a leaf of its own fed from
+a long upper net. The tree stage therefore builds the tree as follows, and
+balances it on the timer's arrivals with placement estimates.
 
-- Each row quantizer's 14 error registers get one leaf buffer of their own at
-  their centre, fed from the net above the leaf that held most of them.
-- A register on an upper tree net, or more than 20 um from its leaf driver,
-  joins the nearest leaf of its tree when that leaf's driver is within
-  20 um and the leaf arrives within 10 ps of the median arrival of the
-  register's region (its instance at the top, such as one bank engine) at
-  FF. Otherwise it gets a leaf buffer of its own beside it, fed from the net
-  above the nearest leaf or from one of the two nets above that, whichever
-  brings it nearest the median on placement estimates.
+- Each bank engine's seven gates and its one ungated register (the phase
+  register) are moved, before the tree is built, onto one BUFx12 at their
+  centre in the bank's channel, so every register of the bank hangs from one
+  subtree rooted there. The tree builder's two levels below that buffer are
+  removed, and the buffer is fed from the net above the tree builder's leaf,
+  one stage earlier.
+- The tree builder's delay buffers are removed. A gate whose output slew is
+  over 50 ps at SS becomes an ICGx4.
+- A slow register leaf is split into runs of at most 20 um, whose buffers
+  take the leaf driver's place rather than hanging below it.
+- In each bank and in the ring, every gate's registers and the ungated
+  registers form a group, and each group gets a chain of buffers ahead of
+  it that brings its median arrival at FF nearest the region's latest group.
+  The bank's leaf drivers then become BUFx12, and a leaf more than 4 ps
+  before the bank's target (the upper quartile of its leaf medians, or 7 ps
+  before the latest) gets a chain of buffers up to it.
+- On the core clock, every gate, every bank subtree and the ungated
+  registers' tree are brought the same way to the latest median among them,
+  at SS, where the whole-clock and insertion bounds are.
+- Each macro's clock buffer is fed from its bank's subtree root (the queue
+  macros from the nearest gate's input), and padded to 30 ps ahead of its
+  region's median at FF.
+- Each row quantizer's 14 error registers get one leaf buffer of their own,
+  and a register more than 40 um from its leaf driver gets a leaf of its own
+  beside the nearest leaf, padded to that leaf's median (at FF in a bank, at
+  SS elsewhere). At 20 um half the crossbar's registers counted as far, each
+  entry gate's registers lying along 50 um of their lanes and bank.
 
-The macros' clock taps are chosen before these edits, on the tree as built.
-A bank macro's clock tap is the net into its engine's clock gate when that
-gate is within 80 um of the macro's clock pin; with 60 um, one build took a
-leaf tap 58 um away and clocked that macro 21 ps after its bank.
+On the placed tree of the layout run this gave bank spreads of 15.0, 13.0,
+16.1 and 24.2 ps at FF, the ring 16.4 ps, error registers within 2.4 ps, a
+whole-clock spread of 64.1 ps at SS and insertion up to 503.8 ps at SS
+(runs, Release 2.0 layout). Bank 3 sits farthest from the root and is
+latest. Moving late leaves one stage up, tried next, loaded the nets above
+them and made the whole-clock spread 122 ps, so it was dropped.
+
+The scan chains are ordered again once the tree is built. Each clock's flops
+are walked along the tree from its port, leaf by leaf and nearest branch
+first, and the walk is cut into the chains at equal lengths. On the placed
+tree, 11,694 of 13,454 scan hops join two flops on one leaf net, where the
+order by gate and location had 6,445.
 
 Hold and slew after routing
 ---------------------------
