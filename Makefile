@@ -35,19 +35,78 @@ $(BUILD)/synth/1_2_yosys.v: $(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/sdc/f
 
 # Cells, flops, clock gates and area by unit. The flow's netlist is flat, so
 # the table comes from a second synthesis of the same RTL and settings that
-# keeps every module.
+# keeps every module. ORFS's hierarchical mode runs its first coarse pass
+# without SYNTH_ARGS, which recodes state machines despite -nofsm (the lane
+# dispatch pointer then fails the workload, as the run record "Gate
+# simulation: a state machine recoded by synthesis" found). So every design
+# module of the elaborated RTLIL is marked keep_hierarchy instead, and the
+# flat path runs with the flow's own settings.
 UNITS := $(CURDIR)/build/units
+UNITS_ORFS = $(subst $(BUILD),$(UNITS),$(ORFS))
 
 unit-area: $(UNITS)/unit_area.txt
 
 $(UNITS)/unit_area.txt: $(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/unit_area.py Makefile
 	rm -rf $(UNITS) && mkdir -p $(UNITS)
-	$(subst $(BUILD),$(UNITS),$(ORFS)) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(UNIT_SYNTH_ARGS) $(UNITS)/synth/1_2_yosys.v
+	$(UNITS_ORFS) $(UNITS)/synth/1_1_yosys_canonicalize.rtlil
+	sed -i 's/^module \\[A-Za-z_0-9]*\$$drumlin_rast\./attribute \\keep_hierarchy 1\n&/' $(UNITS)/synth/1_1_yosys_canonicalize.rtlil
+	grep -q "^attribute .keep_hierarchy" $(UNITS)/synth/1_1_yosys_canonicalize.rtlil
+	$(UNITS_ORFS) $(UNIT_SYNTH_ARGS) $(UNITS)/synth/1_2_yosys.v
 	python3 $(FLOW_DIR)/unit_area.py --stat $(UNITS)/synth/report/synth_stat.txt > $@.tmp
 	mv $@.tmp $@
 	cat $@
 
 .PHONY: unit-area
+
+# Power by unit: the bench's workload on the netlist of unit-area, at
+# sign-off's power corner. UNIT_POWER_TAG names the run's folder.
+UNIT_POWER := $(CURDIR)/build/unit_power
+UNIT_POWER_TAG ?= head
+
+unit-power: $(UNITS)/unit_area.txt
+	python3 flow/unit_power.py --netlist $(UNITS)/synth/1_2_yosys.v --work $(UNIT_POWER)/$(UNIT_POWER_TAG)
+
+# Release 1.1's RTL through the same synthesis and run, then the two side by side
+BEFORE_COMMIT := 6c02077
+BEFORE_RTL := $(CURDIR)/build/rtl-1.1
+
+unit-power-compare:
+	rm -rf $(BEFORE_RTL) && mkdir -p $(BEFORE_RTL)
+	git archive $(BEFORE_COMMIT) rtl | tar -x -C $(BEFORE_RTL)
+	$(MAKE) --no-print-directory unit-power UNITS=$(CURDIR)/build/units-1.1 UNIT_POWER_TAG=r1.1 \
+	  RTL_FILES="$(BEFORE_RTL)/rtl/drumlin_pkg.sv $$(ls $(BEFORE_RTL)/rtl/*.sv | grep -v /drumlin_pkg.sv | xargs)"
+	$(MAKE) --no-print-directory unit-power UNIT_POWER_TAG=r2.0
+	cat $(CURDIR)/build/units-1.1/unit_area.txt $(UNITS)/unit_area.txt
+	python3 flow/unit_power.py --compare $(UNIT_POWER)/r1.1/units.json $(UNIT_POWER)/r2.0/units.json --labels 1.1 2.0
+
+# Sign-off's instance power of a routed design by unit, with the final
+# netlist for the connectivity of the cells that carry no unit in their names
+ROUTED_NETLIST ?= $(BUILD)/final/final.v
+SIGNOFF_INSTANCES ?= $(CURDIR)/build/signoff/drumlin_rast/power/instances.tsv
+
+unit-power-routed: $(UNITS)/unit_area.txt
+	python3 flow/unit_power.py --netlist $(ROUTED_NETLIST) --instances $(SIGNOFF_INSTANCES) --stat $(UNITS)/synth/report/synth_stat.txt --work $(UNIT_POWER)/routed
+
+# The routed mode on the synthesized flat netlist with a stand-in instance
+# file, then each mode on a broken input: an instance line with a field
+# missing, and a netlist cut short.
+TEST_NETLIST := $(BUILD)/synth/1_2_yosys.v
+UNIT_POWER_TESTS := $(UNIT_POWER)/tests
+
+unit-power-test: $(UNITS)/unit_area.txt $(TEST_NETLIST)
+	mkdir -p $(UNIT_POWER_TESTS)
+	python3 flow/unit_power.py --netlist $(TEST_NETLIST) --write-test-instances $(UNIT_POWER_TESTS)/instances.tsv
+	python3 flow/unit_power.py --netlist $(TEST_NETLIST) --instances $(UNIT_POWER_TESTS)/instances.tsv --stat $(UNITS)/synth/report/synth_stat.txt \
+	  --work $(UNIT_POWER_TESTS)/flat 2>&1 | tee $(UNIT_POWER_TESTS)/flat.log; exit $${PIPESTATUS[0]}
+	awk -F'\t' 'NR == 500 {NF = 5} 1' OFS='\t' $(UNIT_POWER_TESTS)/instances.tsv > $(UNIT_POWER_TESTS)/instances_cut.tsv
+	head -n -1 $(UNITS)/synth/1_2_yosys.v > $(UNIT_POWER_TESTS)/netlist_cut.v
+	$(MAKE) --no-print-directory unit-power-failures OWN_DIR=$(UNIT_POWER)
+
+unit-power-failures:
+	$(call expect_failure,unit-power-cut-line,'^FAIL unit_power: .*instances_cut.tsv:500: cannot read',python3 flow/unit_power.py --netlist $(TEST_NETLIST) --instances $(UNIT_POWER_TESTS)/instances_cut.tsv --work $(UNIT_POWER_TESTS)/cut_line)
+	$(call expect_failure,unit-power-cut-netlist,'^FAIL unit_power: verilator cannot build the bench on the netlist',python3 flow/unit_power.py --netlist $(UNIT_POWER_TESTS)/netlist_cut.v --stat $(UNITS)/synth/report/synth_stat.txt --work $(UNIT_POWER_TESTS)/cut_netlist)
+
+.PHONY: unit-power unit-power-compare unit-power-routed unit-power-test unit-power-failures
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
 

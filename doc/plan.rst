@@ -772,6 +772,15 @@ the flow's flat netlist, whose totals are given below the table.
 12,120.1 um2 (92,951 cells) for 1.1 and 9,808.1 um2 (71,290 cells) for 2.0,
 a cut of 2,312 um2 (19%).
 
+The table was made while ``make unit-area`` still recoded state machines,
+which left the lane dispatch unable to leave reset in a gate simulation.
+It now keeps the RTL encoding as the flow does, and gives 99,691 cells and
+12,734.3 um2 for 1.1 and 80,264 cells and 10,718.7 um2 for 2.0. ``make
+unit-power`` adds each unit's power under the workload at SS. On the
+synthesized netlists the standard cells draw 24.0 mW in 1.1 and 14.3 mW in
+2.0, and the macros 69.3 mW in both (run record "Power by unit at
+synthesis").
+
 RTL freeze
 ~~~~~~~~~~
 

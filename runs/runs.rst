@@ -342,3 +342,12 @@ clocks until the clock tree exists. Area is the core area.
      -
      - 41,853 (die 43,677)
      - 15-release-2.0-rtl-freeze
+   * - power by unit at synthesis, releases 1.1 and 2.0 (workload at SS)
+     - synthesis with every module kept
+     -
+     -
+     -
+     -
+     -
+     - 12,734 and 10,719 of cells
+     - 16-unit-power

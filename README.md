@@ -159,7 +159,13 @@ documents, run records and the pending list.
 `make synth`, `floorplan`, `global_place`, `place`, `scan`, `cts`, `route`,
 `eco` and `final` build each stage of the flow under `build/flow/`. `make
 unit-area` synthesizes the RTL again with every module kept and writes the
-per-unit table of cells, flops, clock gates and area. `make gate-enables`
+per-unit table of cells, flops, clock gates and area. `make unit-power` runs
+the bench's workload on that netlist and gives each unit's power at SS,
+split into clock, register, logic and macro power, and `make
+unit-power-compare` does the same for the RTL of release 1.1 and prints the
+two side by side. `make unit-power-routed` groups sign-off's instance power
+of a routed design by unit, and `make unit-power-test` checks both modes on
+broken inputs. `make gate-enables`
 reports placed timing at SS on the stitched database with every clock gate's
 clock pin moved early by `GATE_INSERTION_PS` (120 ps, an estimate until the
 tree is built). `make cases-check` compares the case data and the
