@@ -350,4 +350,4 @@ clocks until the clock tree exists. Area is the core area.
      -
      -
      - 12,734 and 10,719 of cells
-     - 16-unit-power
+     - 17-unit-power
