@@ -254,7 +254,8 @@ $(BUILD)/final/final.odb: $(FINAL_FROM)
 # Hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF
 # and the SDC of each mode. The kit has one set of extraction rules, so one
 # SPEF serves every corner. Each Liberty view is written in a session of its
-# own, since with several corners loaded the fast view gets slow delays.
+# own, since with several corners loaded the fast view gets slow delays;
+# the four sessions run side by side.
 views: $(BUILD)/views/drumlin_rast_FF.lib
 
 %/views/drumlin_rast_FF.lib: %/final/final.odb %/final/final.gds $(addprefix $(FLOW_DIR)/,views.tcl extract.tcl) \
@@ -265,8 +266,10 @@ views: $(BUILD)/views/drumlin_rast_FF.lib
 	  $(call openroad_at,$*) $(FLOW_DIR)/extract.tcl > $*/views/extract.log 2>&1 || { tail $*/views/extract.log; exit 1; }
 	for view in SS:func SS:shift TT:func FF:func; do \
 	  log=$*/views/views_$${view/:/_}.log; \
-	  VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} $(call openroad_at,$*) $(FLOW_DIR)/views.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
-	done
+	  VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} $(call openroad_at,$*) $(FLOW_DIR)/views.tcl > $$log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	if [ $$failed = 1 ]; then tail $*/views/views_*.log; exit 1; fi
 	cp $*/final/final.gds $*/views/drumlin_rast.gds
 	ls -l $*/views
 

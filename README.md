@@ -9,89 +9,69 @@ with the rounding error carried along the row, and streams the levels out as
 64-bit gray words. A register ring on its own 100 MHz clock holds the dose
 scale, the level thresholds and the status, and starts memory BIST.
 
-![routed layout of release 1.1](runs/final.png)
+![placed layout of release 2.0](runs/place-2.0.png)
 
-The routed block of release 1.1 (three lanes, die 268.92 x 179.28 um, from
-`make signoff` in runs/14-release-1.1.1.rst). The macros are blue: tile buffer bank pairs along the north
-edge, the edge queue pair in the south-west corner. Bank engines (red) fill
-the channels between their two macros, with the crossbar queues (orange)
+The placed block of release 2.0 (die 255.96 x 170.64 um, from `make place`
+in runs/16-release-2.0-layout.rst, before the clock tree and routing). The
+macros are blue: tile buffer bank pairs along the north edge, the edge queue
+pair in the south-west corner. Bank engines (red) fill the channels between
+their two macros, with the crossbar queues (orange) between the pairs and
 below them. Edge setup is light blue, the lanes green, the sweep pink, the
 row quantizers brown, the gray packer yellow, the register ring cyan and the
 queue logic purple. Grey cells carry no unit in their names: synthesized
 gates, whose names flattening lost, and the buffers that the flow added. The
-magenta frames are the soft blockages at the channel mouths.
+magenta frames are the soft blockages at the channel mouths. The routed
+picture of release 1.1 is runs/final.png.
 
 ## Status
 
-The tree is release 2.0, the compact derivative, at its RTL freeze (commit
-5bef7d5 for the RTL, 4f79469 for the freeze). It holds the function of
-release 1.1 with the wrap rule folded into `rtl/`, `model/`, `tests/` and
-`tb/`; the case data equal those of the 1.1 copy byte for byte (`make
-cases-check`). The layout, closure and sign-off of 2.0 are not done yet, so
-release 2.0 is not signed off. The last signed-off design is release 1.1.1
-(3816612), whose figures stay in runs/14-release-1.1.1.rst and in the table
-below.
+The tree is release 2.0, the compact derivative: the function of release 1.1
+on an outline 9.4% smaller, with the RTL frozen at 5bef7d5. Its layout is in
+progress and it is not signed off. The last signed-off design is release
+1.1.1 (3816612), whose figures are in runs/14-release-1.1.1.rst.
 
-Release 2.0 at its freeze, from the runs in runs/15-release-2.0-rtl-freeze.rst:
+The clock tree, the reordered scan chains and global routing of 2.0 are done
+(runs/16-release-2.0-layout.rst). Detailed routing, the routed timing,
+power, IR drop, the views and the sign-off run of 2.0 are not done yet. The
+figures so far, from the flow at commit 2a17d30 (tree and global route) and
+the freeze runs:
 
-| Item | Release 2.0 | Release 1.1 | Goal |
+| Item | Release 2.0 | Release 1.0 | Goal |
 |---|---|---|---|
-| Synthesized cells | 71,290 | 92,951 | |
-| Standard-cell area, synthesized | 9,808.1 um2 | 12,120.1 um2 | |
-| Standard-cell area, scan-inserted | 10,808.9 um2 | 13,186.7 um2 | |
-| Flops | 13,732 | 14,635 | |
-| Die at 56% | 255.96 x 170.64 um, 43,677 um2 | 268.92 x 179.28 um, 48,212 um2 | at most 45,800 um2 |
-| Placed WNS at SS (ideal clocks, gates 120 ps early) | -44.2 ps | | about -50 ps (5%) |
-| Worst clock-gate enable, placed | +87.1 ps | | met |
-| Function checks | lock, design, bench, coverage, mutants pass | | |
+| Die area | 255.96 x 170.64 um, 43,677 um2 | 268.92 x 179.28 um, 48,212 um2 | at most 45,800 um2 (43,677.1 as the frozen outline) |
+| Cells | 71,290 synthesized, 77,202 after global route | 91,970 synthesized, 97,645 routed | |
+| Standard-cell area, scan-inserted | 10,808.9 um2 | 13,186.7 um2 (1.1) | |
+| Hold cells | 1,952 after the tree (72 on scan hops), 3,308 after global route (365 on scan hops) | 3,500 routed (2,043 on scan hops) | |
+| Setup at SS | +4.2 ps after the tree, -12.1 ps at global route (estimates) | +19.4 ps signed off | met at sign-off |
+| Hold at FF | +6.1 ps after the tree, +12.0 ps at global route (estimates) | +6.3 ps signed off | met at sign-off |
+| Bank spreads at FF | 15.0, 13.0, 16.1 and 24.2 ps on the placed tree | 13.9, 16.3, 31.4 and 19.6 ps routed | 20 ps (doc/plan.rst) |
+| Whole-clock spread at SS | 64.1 ps on the placed tree | 90.9 ps routed | 100 ps |
+| Insertion at SS | up to 503.8 ps on the placed tree | | 500 ps |
+| Workload power | 83.6 mW at synthesis (runs/17-unit-power.rst), routed not yet measured | 108.4 mW signed off | at most 106.5 mW |
+| Global-route overflow | 0 | 0 | 0 |
 
-Release 1.1.1, the last signed-off design (make signoff at 80915da, release
-run at 3816612):
-
-```
-  SIGNOFF PASS drumlin_rast: 30 passed; not applicable: frozen, antenna, levels, record
-  SIGNOFF PASS drumlin_rast_wrap: 31 passed; not applicable: antenna, levels, record
-signoff run --release at 3816612:
-  SIGNOFF PASS drumlin_rast: 31 passed; not applicable: frozen, antenna, levels
-  SIGNOFF PASS drumlin_rast_wrap: 32 passed; not applicable: antenna, levels
-```
-
-Its own check of bank 2's clock spread failed (31.3 ps against 20 ps), so
-1.1.1 was not signed off in the full sense of the requirements. Its figures:
-
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock | 1.0 GHz at SS with OCV, 30 ps setup uncertainty | +12.6 ps at SS in func mode (TT +130.7, FF +186.4; release 1.0 +19.4, +130.3, +186.9); shift mode +804.1 ps at SS | sign-off (slack) | met |
-| Hold | 10 ps uncertainty, at FF too | +6.35 ps at FF in both modes (SS +13.3, TT +11.5; release 1.0 +6.3, +13.8, +11.1) | sign-off (slack) | met |
-| Edge input delay | 400 ps | constrained in both directions; setup and hold met in both modes | sign-off (sdc, slack) | met |
-| Gray output delay | 550 ps | constrained in both directions; no gray port path fails in either mode | sign-off (sdc, slack) | met |
-| Ring delays | 4.0 ns | constrained in both directions; no ring port path fails in either mode | sign-off (sdc, slack) | met |
-| Frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.0 kept | frozen 7 of 7; 167 cells added (goal at most 175), 0 removed, 0 resized, 0 moved (goals at most 0), 330 nets rerouted | sign-off (frozen, goals) | met |
-| Function of the change | netlist equals the new RTL | equiv 6 of 6 against the resynthesized RTL, rtl 6 of 6 against the RTL; `test=directed` passes, and failed on the 1.0 RTL (runs/13); `make wrap-mutants` catches 22 of 22 mutants of the new lines | sign-off (equiv, rtl, bench), `make wrap-mutants` | met |
-| Utilization | 56% | 55.7% at the floorplan (cells and macros over the core), 54.53% in the final database less placement buffers; die 268.92 x 179.28 um, 48,212 um2 | `make check-targets` | met; outline fixed |
-| SLVT share | at most 28% of cells | 5.01% of 97,812 standard cells | `make check-slvt` | met |
-| Static IR drop | 3% per rail at 1.25 x peak power | VDD 1.55%, VSS 1.69% at 108.5 mW (limit 2.4%), so 1.94% and 2.11% at 1.25 times; 69.5 mW of it is macro power, of which 41 mW are the specification's estimates and the rest comes from the SRAM models; 39.0 mW in standard cells | sign-off (ir), `make check-ir` | met |
-| Clock-pin slew | 60 ps at TT | 25.0 ps worst at TT; port register skew within its limit at every corner (38.9 ps at SS against 50) | sign-off (clocks) | met |
-| Signal slew | Liberty's 320 ps | no pin over at any corner; worst 305 ps at FF (299 at SS) | sign-off (electrical) | met |
-| Scan shift | closed at 100 MHz | shift setup met (+804.1 ps at SS), hold met (+6.35 ps at FF); the shift simulation passes through all eight chains (14,621 flops; 1,969 or 1,970 on each `clk` chain, 835 on the ring chain) | sign-off, `make check-scan-shift` | met |
-| Update throughput | 90% of LANES/2 | 1.494 updates per cycle with 3 lanes (99.6%) | sign-off (goals) | met |
-| Sweep | 1,024 cycles a tile | 1,024 cycles | sign-off (goals) | met |
-| Memory BIST | passes on every macro in a netlist simulation | all ten macros pass March C-, started and read through the register ring, on the final netlist in Icarus (202 s); a macro model with a stuck bit is flagged alone (sign-off fault `bist_stuck_bit`) | `make check-bist`, sign-off (gatesim, faults) | met |
-| Clock skew (own bounds, doc/plan.rst) | banks and ring 20 ps at FF, error registers 5 ps at SS, whole clock 100 ps | banks 14.0, 16.3, 31.3 and 19.7 ps at FF (release 1.0: 13.9, 16.3, 31.4, 19.6), ring 14.3 ps; error registers 1.0 to 2.9 ps at SS; whole clock 90.9 ps at SS | `make check-clocks` | open (bank 2) |
-| Cells | about 50,000 planned | 92,951 synthesized from the new RTL (91,970 from the 1.0 RTL); 97,812 standard cells routed (97,645 of release 1.0 and 167 of the patch) | `make wrap-synth`, `make synth`, `make check-slvt` | planned size corrected, see runs/01-trial-synthesis.rst |
+The placed-tree figures use placement wire estimates; `make check-clocks`
+judges the routed database on extracted wires.
 
 ## Release 2.0
 
 Release 2.0 keeps the engine and shrinks the outline (doc/plan.rst, Release
 2.0). Register groups of eight bits or more that share an early enable run on
-their own clock gates instead of feedback multiplexers (9,493 flops
-behind 101 new gates), and the slope divider works in radix 4 behind one
-gate (16 advances instead of 32). An area-oriented mapping by unit was tried
-and dropped, because every form of it was larger. `make unit-area` gives the
-per-unit table. The shift mode now times `scan_en` as an input at 100 MHz
-with the test-pin budget, and the bump array is registered to the die so
-that four whole rows of pads lie over it (doc/integration.rst, Power). The
-layout, clock tree, routing and sign-off of 2.0 follow.
+their own clock gates instead of feedback multiplexers (9,493 flops behind
+101 new gates), and the slope divider works in radix 4 behind one gate (16
+advances instead of 32). At the ports only the cycle timing changes: gray
+output can come 16 cycles sooner and the edge queue fills 8 records sooner
+(doc/interface.rst, Release 2.0; `make port-timing`). The shift mode times
+`scan_en` as an input at 100 MHz with the test-pin budget, and the bump
+array is registered to the die so that four whole rows of pads lie over it
+(doc/integration.rst, Power).
+
+With 114 clock gates the tree stage balances the tree on the timer's
+arrivals: each bank engine hangs from one subtree rooted in its channel, the
+tree builder's delay buffers are replaced by buffer chains ahead of each
+gate, and the scan chains are ordered along the built tree's leaves
+(doc/plan.rst, Clocks). Per-unit area and power before and after are in
+runs/17-unit-power.rst (`make unit-area`, `make unit-power-compare`).
 
 ## Releases
 
@@ -192,20 +172,28 @@ surviving config_ring mutant (about 12 s each, Verilator).
 
 ## Open items
 
-- Release 2.0 has no layout, clock tree, routing or sign-off yet; its power
-  goal (106.5 mW) and the 20 ps bank bound are therefore unmeasured.
+- Release 2.0 is not signed off. Detailed routing of its first full pass was
+  running at the time of this commit, with 25,104 router violations after
+  the first iteration, most of them on M2 (eolKeepOut, shorts, spacing) and
+  M3, where global route left M5 to M7 nearly empty at one uniform 0.25
+  adjustment. Routed timing, power (goal 106.5 mW), IR drop, the views, the
+  sign-off run of both modes, the release run from a clean clone, the BIST,
+  scan-shift and reset-X simulations of the 2.0 netlist and the routed
+  per-unit power table are still to come.
 - The views in `views/` are those of release 1.1 and will fail sign-off's
   rebuilt check on 2.0 until 2.0's views are written.
-- `make check-clocks` on release 1.1.1: bank 2 spread 31.3 ps at FF against
-  the derived 20 ps (runs/14); 2.0 builds a new tree.
-- Mutants: sign-off's draw on the 2.0 RTL passes its bars with three
-  survivors. Two are the lane walk mutants that `make mutant-proofs` proves
-  equivalent (rtl/cell_lane.sv lines 121 and 235). The third, at
-  rtl/config_ring.sv line 140, holds the value that `transfer_want` keeps
-  when there is no update at 0, so an update request lasts one ring cycle
-  and is lost when a transfer is still in its handshake. It is not
-  equivalent, and `make ring-transfer-test` catches it, but that bench is
-  not one of sign-off's, so the mutant still survives sign-off's draw.
+- Clock bounds on the placed 2.0 tree (placement estimates): bank 3 spreads
+  24.2 ps at FF against the derived 20 ps, and insertion reaches 503.8 ps at
+  SS against 500 ps. Banks 0 to 2, the ring, the error registers, the whole
+  clock and the macro leads pass. Release 1.0 and 1.1.1 missed the bank
+  bound too (bank 2, 31.4 ps). The routed figures decide.
+- Mutants: with the ring transfer bench as an extra bench, sign-off's draw
+  (`--only mutants` at this commit) catches 29 of 30 and 19 of 20 in control
+  logic. The survivors are the two lane walk mutants that `make
+  mutant-proofs` proves equivalent (rtl/cell_lane.sv lines 121 and 235). The
+  config_ring mutant at line 140 is caught by that bench only; by the locked
+  bench alone, which is what binds at a release, the draw is 93.3% and 95%
+  (bars 85% and 70%).
 - The core reset check (`make check-reset-traffic`) finds no access in the
   first cycle after a core reset ends: the locked bench makes none there, and
   the design holds `edge_ready` low through its clear pass.
