@@ -77,3 +77,49 @@ The scan chains are ordered along the built tree (``flow/scan_order.tcl``):
 the order by gate and location. In the second round the tree stage's repair
 on placement estimates ended at +2.6 ps of setup at SS and -1.2 ps of hold at
 FF with 1,952 hold cells, against 3,500 in release 1.0.
+
+Repair and global route
+-----------------------
+
+The tree stage's repair (``flow/cts_repair.tcl``, a session of its own,
+because the timer crashed in a repair after the chain edits in the tree
+session) ended at +4.2 ps of setup at SS and +6.1 ps of hold at FF on
+placement estimates, with 1,952 hold cells. ``make hold-classes`` on that
+database:
+
+.. code-block:: text
+
+   class                  hold cells   area (um2)
+   scan hop                       72         5.25
+   port path                     388        28.29
+   macro input                    19         1.39
+   register to register         1473       107.38
+   total                        1952       142.30
+
+Global route had no overflow (18.8% of the capacity used) and, after its
+repair with a 12 ps hold margin, -12.1 ps of setup at SS (TNS -41.9 ps, all
+on the row 2 quantizer's error loop) and +12.0 ps of hold at FF, with 3,308
+hold cells: 365 on scan hops (2,043 in release 1.0), 392 on port paths, 19
+on macro inputs and 2,532 between registers. 11,691 of the 13,454 scan hops
+join two flops on one leaf, and 2 of those have a hold cell.
+
+Detailed route
+--------------
+
+The first iteration of the detailed router took 38 minutes at 8 threads
+(peak 30.4 GB) and left 25,104 violations, most on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0   1220      0    246      0     72      0      2
+   Metal Spacing      118   1160      0   1972      0    124      0     31
+   Recheck              9   4177      0   2592      0    512      0     48
+   Short                0   2751    112    863     31     75      8     26
+   eolKeepOut           0   7305      0    968      0    335      0      9
+
+Wire length was 156,378 um on M2, 212,786 on M3, 101,294 on M4 and 34,417 on
+M5, with little above. The global route's uniform 0.25 adjustment on M2 to
+M7 leaves the upper layers nearly empty and crowds M2, which the router then
+spends its iterations on. Per-layer adjustments that move wire up are the
+next change to judge at global route.
