@@ -123,3 +123,34 @@ M5, with little above. The global route's uniform 0.25 adjustment on M2 to
 M7 leaves the upper layers nearly empty and crowds M2, which the router then
 spends its iterations on. Per-layer adjustments that move wire up are the
 next change to judge at global route.
+
+A global route of the same database with adjustments of 0.55 on M2, 0.45 on
+M3, 0.25 on M4 and 0.1 on M5 to M7 (a session of its own at 4 threads, no
+repair) also had no overflow and moved wire up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer demand (global-route units)
+     - uniform 0.25
+     - 0.55, 0.45, 0.25, 0.1
+   * - M2
+     - 306,206
+     - 210,860
+   * - M3
+     - 362,801
+     - 303,222
+   * - M4
+     - 136,076
+     - 223,623
+   * - M5
+     - 58,625
+     - 118,185
+   * - M6
+     - 79,893
+     - 97,987
+   * - total wire length (um)
+     - 675,765
+     - 688,675
+
+It is not yet judged by a detailed route.
