@@ -21,25 +21,31 @@ Pins
    * - ``edge_valid``, ``edge_ready``, ``edge_data``
      - west
      - M4
-     - between the edge queue macros and the bank row
+     - y = 69.852 to 82.236 um, between the edge queue macros and the bank row
    * - ``gray_valid``, ``gray_ready``, ``gray_data``, ``gray_last``
      - east
      - M4
-     - below the bank row
+     - y = 75.900 to 82.236 um, below the bank row
    * - ``clk``
      - south
      - M5
-     - middle of the edge (x = 134.46 um), with 3 um kept free on either side
-   * - ``rst_n``, ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+     - middle of the edge (x = 127.98 um), with 3 um kept free on either side
+   * - ``rst_n``, ``ring_*``, ``test_mode``, ``scan_en``, ``scan_out``
      - south
      - M5
-     - east of the edge queue macros
+     - x = 124.188 to 131.772 um, on either side of ``clk``
+   * - ``scan_in``
+     - south
+     - M5
+     - x = 59.676 to 60.348 um, just east of the edge queue macros
    * - ``VDD``, ``VSS``
      - over the block
      - M9
      - the straps of the power mesh
 
+Positions are pin centres in release 2.0, measured from the block's
+lower-left corner on the floorplan of the layout run. In releases 1.0 to
+1.1.1 ``clk`` sat at x = 134.46 um.
 The exact pin positions are in the abstract. It blocks M1 to M9 over the area
 that the block's shapes cover, and the top routes around the block. Bits 127
 to 82 of ``edge_data`` are reserved and not read, and the top may tie them to
