@@ -58,6 +58,15 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at any time and is released through its own two-flop synchronizer"
 
+# In shift mode the reset pins still reach only their synchronizers, which
+# stay out of the chains, and test_mode releases the synchronizers' outputs.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["shift"]
+reason = "in shift each reset pin reaches only its own two-flop synchronizer, outside the scan chains, whose output test_mode releases"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_ring.transfer_req*", "u_config_ring.transfer_ack*", "u_config_ring.reload_req*", "u_config_ring.status_req*", "u_config_ring.u_status_req_sync.q*"]
