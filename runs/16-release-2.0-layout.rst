@@ -107,7 +107,9 @@ Detailed route
 --------------
 
 The first iteration of the detailed router took 38 minutes at 8 threads
-(peak 30.4 GB) and left 25,104 violations, most on M2 and M3:
+and left 25,104 violations, most on M2 and M3. A second run of the same
+stage had been started beside it by mistake and ran out of memory, and the
+kernel stopped it, so these times are longer than the stage alone takes.
 
 .. code-block:: text
 
@@ -154,3 +156,60 @@ repair) also had no overflow and moved wire up:
      - 688,675
 
 It is not yet judged by a detailed route.
+
+The router then went from 25,104 violations to 3,147, 1,875, 50 and 0 in
+four more iterations, 108 minutes in all (peak 32.9 GB). The ``eco`` stage
+found the routed database at +16.2 ps of setup and +2.2 ps of hold on its
+extracted wires with no slew or capacitance miss, and passed it unchanged.
+
+Routed results
+--------------
+
+A sign-off run of the final database with ``--only`` size, placement,
+macros, grid, routing, antenna, power, ir, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions, crossings, structure and
+goals (11 minutes at 6 jobs):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 379 s
+   PASS  routing      6 of 6 items passed, 656 s
+   PASS  ir           2 of 2 items passed, 674 s
+   FAIL  slack        36 of 42 items passed, 349 s
+     fail setup/shift/SS: -3.9957 ns (at least 0), scan_en to u_config_ring.u_launch_gate.u_icg/SE; 839 of 42133 endpoints miss
+     fail hold/shift/FF: -0.017404 ns (at least 0), scan_en to u_edge_setup.active_scale[13]$_SDFF_PN0_/SE; 5 of 41002 endpoints miss
+   FAIL  crossings    6 of 7 items passed, 91 s
+     fail unlisted/shift: 4 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to u_ring_reset.stage2 (ring_clk), ...
+   goals: die_area_um2 43677 (at most 45800), power_mw 91.693 (at most 106.5);
+          the bench goals had no figure, since bench was not in the run
+
+The other 14 checks passed. Power is 91.69 mW at SS on the workload: clock
+7.59, sequential 7.22, combinational 7.45 and macros 69.43 mW, so 22.3 mW
+in standard cells against 39.0 in release 1.0. The static drop is 1.09% on
+VDD and 1.39% on VSS at that power (limit 2.4%). Functional setup is +16.2
+ps at SS and hold +1.5 ps at SS and +5.3 ps at FF.
+
+Shift mode fails on ``scan_en`` alone. Its setup paths into the ring's scan
+flops and clock gates are timed as ``clk`` to ``ring_clk`` crossings under
+the SDC's 1 ns maximum delay, with the 4 ns input delay counted. Its hold
+paths to five SE pins miss because the flow repairs hold only in the
+functional mode, where ``scan_en`` is held at 0. A reset entry for shift
+mode was added to the sign-off configuration afterwards, and ``--only
+crossings`` then passed.
+
+``make check-clocks`` on the final database with its extracted wires:
+
+.. code-block:: text
+
+   func   SS     clk       12889 registers   391.5   439.4   475.6   84.1
+   func   FF     clk       12889 registers   223.7   259.1   287.4   63.7
+                          region skew: g_bank[0] 23.2, g_bank[1] 16.8, g_bank[2] 16.0, g_bank[3] 37.1
+   func   FF     ring_clk    843 registers   123.6   132.3   144.2   20.6
+   FAIL clock_skew: 6 misses over 2 modes and 3 corners
+
+Insertion and the whole-clock spread now pass, but bank 3 is 37.1 ps
+against 24.2 on the placed tree. Global route's clock-pin repair split one
+of bank 3's read leaves and resized others after the tree was balanced, and
+the extracted wires of the long bank 3 feed differ most from the estimate.
+The bank balance has to move after that repair, or be redone on the routed
+database as an ECO.

@@ -9,49 +9,50 @@ with the rounding error carried along the row, and streams the levels out as
 64-bit gray words. A register ring on its own 100 MHz clock holds the dose
 scale, the level thresholds and the status, and starts memory BIST.
 
-![placed layout of release 2.0](runs/place-2.0.png)
+![routed layout of release 2.0](runs/final-2.0.png)
 
-The placed block of release 2.0 (die 255.96 x 170.64 um, from `make place`
-in runs/16-release-2.0-layout.rst, before the clock tree and routing). The
-macros are blue: tile buffer bank pairs along the north edge, the edge queue
-pair in the south-west corner. Bank engines (red) fill the channels between
-their two macros, with the crossbar queues (orange) between the pairs and
-below them. Edge setup is light blue, the lanes green, the sweep pink, the
-row quantizers brown, the gray packer yellow, the register ring cyan and the
-queue logic purple. Grey cells carry no unit in their names: synthesized
-gates, whose names flattening lost, and the buffers that the flow added. The
-magenta frames are the soft blockages at the channel mouths. The routed
-picture of release 1.1 is runs/final.png.
+The routed block of release 2.0 (die 255.96 x 170.64 um, from the first full
+pass in runs/16-release-2.0-layout.rst). The macros are blue: tile buffer
+bank pairs along the north edge, the edge queue pair in the south-west
+corner. Bank engines (red) fill the channels between their two macros, with
+the crossbar queues (orange) between the pairs and below them. Edge setup is
+light blue, the lanes green, the sweep pink, the row quantizers brown, the
+gray packer yellow, the register ring cyan and the queue logic purple. Grey
+cells carry no unit in their names: synthesized gates, whose names
+flattening lost, and the buffers that the flow added. The magenta frames are
+the soft blockages at the channel mouths. The routed picture of release 1.1
+is runs/final.png.
 
 ## Status
 
 The tree is release 2.0, the compact derivative: the function of release 1.1
-on an outline 9.4% smaller, with the RTL frozen at 5bef7d5. Its layout is in
-progress and it is not signed off. The last signed-off design is release
-1.1.1 (3816612), whose figures are in runs/14-release-1.1.1.rst.
+on an outline 9.4% smaller, with the RTL frozen at 5bef7d5. Its first full
+pass is routed with no router violation and meets setup and hold in the
+functional mode, the power goal and the IR limit, but it is not signed off:
+shift mode fails setup and hold on `scan_en`, and the bank 0, bank 3 and
+ring clock spreads are over their own bounds. The last signed-off design is
+release 1.1.1 (3816612), whose figures are in runs/14-release-1.1.1.rst.
 
-The clock tree, the reordered scan chains and global routing of 2.0 are done
-(runs/16-release-2.0-layout.rst). Detailed routing, the routed timing,
-power, IR drop, the views and the sign-off run of 2.0 are not done yet. The
-figures so far, from the flow at commit 2a17d30 (tree and global route) and
-the freeze runs:
+The figures come from the flow at commit 2a17d30 (the tree stage; later
+stages unchanged since) and a sign-off run of the routed database with
+`--only` the layout, timing, power and IR checks (runs/16-release-2.0-layout.rst).
 
 | Item | Release 2.0 | Release 1.0 | Goal |
 |---|---|---|---|
 | Die area | 255.96 x 170.64 um, 43,677 um2 | 268.92 x 179.28 um, 48,212 um2 | at most 45,800 um2 (43,677.1 as the frozen outline) |
-| Cells | 71,290 synthesized, 77,202 after global route | 91,970 synthesized, 97,645 routed | |
-| Standard-cell area, scan-inserted | 10,808.9 um2 | 13,186.7 um2 (1.1) | |
-| Hold cells | 1,952 after the tree (72 on scan hops), 3,308 after global route (365 on scan hops) | 3,500 routed (2,043 on scan hops) | |
-| Setup at SS | +4.2 ps after the tree, -12.1 ps at global route (estimates) | +19.4 ps signed off | met at sign-off |
-| Hold at FF | +6.1 ps after the tree, +12.0 ps at global route (estimates) | +6.3 ps signed off | met at sign-off |
-| Bank spreads at FF | 15.0, 13.0, 16.1 and 24.2 ps on the placed tree | 13.9, 16.3, 31.4 and 19.6 ps routed | 20 ps (doc/plan.rst) |
-| Whole-clock spread at SS | 64.1 ps on the placed tree | 90.9 ps routed | 100 ps |
-| Insertion at SS | up to 503.8 ps on the placed tree | | 500 ps |
-| Workload power | 83.6 mW at synthesis (runs/17-unit-power.rst), routed not yet measured | 108.4 mW signed off | at most 106.5 mW |
-| Global-route overflow | 0 | 0 | 0 |
-
-The placed-tree figures use placement wire estimates; `make check-clocks`
-judges the routed database on extracted wires.
+| Standard-cell area (sign-off) | 11,892.2 um2 | 14,057.8 um2 | |
+| Cells | 71,290 synthesized, 78,716 placed | 91,970 synthesized, 97,645 routed | |
+| Hold cells | 3,308 (365 on scan hops) | 3,500 (2,043 on scan hops) | |
+| Workload power (sign-off, SS) | 91.69 mW: clock 7.59, sequential 7.22, combinational 7.45, macros 69.43 | 108.44 mW (39.0 in standard cells) | at most 106.5 mW |
+| Static IR drop | VDD 1.09%, VSS 1.39% at that power, so 1.36% and 1.73% at 1.25 times | VDD 1.55%, VSS 1.69% at 108.5 mW | 3% at 1.25 times |
+| Setup, func, SS | +16.2 ps | +19.4 ps | met |
+| Hold, func | +1.5 ps at SS, +5.3 ps at TT and FF | +6.3 ps at FF | met |
+| Setup and hold, shift | -3,996 ps setup and -17.4 ps hold, all from `scan_en` | met | met (open) |
+| Bank spreads at FF (`make check-clocks`, extracted) | 23.2, 16.8, 16.0 and 37.1 ps | 13.9, 16.3, 31.4 and 19.6 ps | 20 ps (open) |
+| Ring spread at FF | 20.6 ps | 14.3 ps | 20 ps (open) |
+| Whole-clock spread, insertion at SS | 84.1 ps, up to 475.6 ps | 90.9 ps | 100 ps, 500 ps |
+| Error registers at SS | at most 3.0 ps | 2.9 ps | 5 ps |
+| Router violations, overflow | 0, 0 | 0, 0 | 0 |
 
 ## Release 2.0
 
@@ -96,7 +97,7 @@ power, so a lock or goal item of an old release can fail where it passed.
 | `tests/` | vector generator, generated test cases and the ring transfer bench |
 | `formal/` | equivalence proofs of the surviving mutants |
 | `flow/` | Tcl flow library, SDC by mode, own checks |
-| `views/` | abstract LEF of release 1.0 and Liberty models of release 1.1, written by `make views`; 2.0's follow its layout |
+| `views/` | abstract LEF and Liberty models of release 2.0 from its first routed pass, written by `make views` |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | plan, interface, integration notes and design review |
 | `runs/` | run table, run records, the sign-off figures (`signoff.csv`), the release digests and the 1.1 case digests |
@@ -172,21 +173,35 @@ surviving config_ring mutant (about 12 s each, Verilator).
 
 ## Open items
 
-- Release 2.0 is not signed off. Detailed routing of its first full pass was
-  running at the time of this commit, with 25,104 router violations after
-  the first iteration, most of them on M2 (eolKeepOut, shorts, spacing) and
-  M3, where global route left M5 to M7 nearly empty at one uniform 0.25
-  adjustment. Routed timing, power (goal 106.5 mW), IR drop, the views, the
-  sign-off run of both modes, the release run from a clean clone, the BIST,
-  scan-shift and reset-X simulations of the 2.0 netlist and the routed
-  per-unit power table are still to come.
-- The views in `views/` are those of release 1.1 and will fail sign-off's
-  rebuilt check on 2.0 until 2.0's views are written.
-- Clock bounds on the placed 2.0 tree (placement estimates): bank 3 spreads
-  24.2 ps at FF against the derived 20 ps, and insertion reaches 503.8 ps at
-  SS against 500 ps. Banks 0 to 2, the ring, the error registers, the whole
-  clock and the macro leads pass. Release 1.0 and 1.1.1 missed the bank
-  bound too (bank 2, 31.4 ps). The routed figures decide.
+- Release 2.0 is not signed off, and the release run from a clean clone is
+  not done. A full `make signoff` of the first pass was still running at this
+  commit: lock, design, bench (12 of 12), equiv (6 of 6), coverage and lvs
+  (7 of 7) had passed; rebuilt failed because the 2.0 views were committed
+  after it started, and crossings failed before shift mode's reset entry was
+  added (`--only crossings` passes with it). Drc, gatesim, faults, record,
+  the BIST, scan-shift and reset-X simulations of the 2.0 netlist and the
+  routed per-unit power table had not finished.
+- Shift mode, setup: `scan_en` is an input of `clk`, and its paths into the
+  ring's scan flops and clock gates fall under the 1 ns maximum delay that
+  the SDC sets on `clk` to `ring_clk` crossings, with the 4 ns input delay
+  counted (-3,996 ps, 839 endpoints). `scan_en` needs an input delay on
+  `ring_clk` too, and the crossing bound must start at registers.
+- Shift mode, hold: five `scan_en` paths to SE pins miss by up to 17.4 ps,
+  because the flow repairs hold in the functional mode only, where
+  `scan_en` is held at 0.
+- Clock bounds on the routed database (`make check-clocks`, extracted wires):
+  bank 0 23.2 ps and bank 3 37.1 ps at FF against the derived 20 ps, and the
+  ring 20.6 ps. On the placed tree they were 15.0, 24.2 and 16.4 ps: global
+  route's clock-pin repair split and resized bank 3's leaves after the
+  balance. The whole clock (84.1 ps at SS), insertion (475.6 ps), the error
+  registers and the macro leads pass. Release 1.0 and 1.1.1 missed the bank
+  bound too (bank 2, 31.4 ps).
+- Detailed routing took 108 minutes (at first beside a second run of the
+  same stage, which ran out of memory and was stopped), most of it on M2,
+  where the uniform
+  0.25 global-route adjustment leaves M5 to M7 nearly empty; per-layer
+  adjustments cut M2 demand by a third at global route and are to be judged
+  by a detailed route.
 - Mutants: with the ring transfer bench as an extra bench, sign-off's draw
   (`--only mutants` at this commit) catches 29 of 30 and 19 of 20 in control
   logic. The survivors are the two lane walk mutants that `make
