@@ -474,3 +474,121 @@ Open
 - The routed mode has run only on the synthesized netlist with a stand-in
   instance file. The final netlist of a routed design, with its buffers and
   clock tree, has not been grouped yet.
+
+Routed release 2.0
+------------------
+
+``make unit-power-routed`` on the final netlist of the first 2.0 pass and
+the ``power/instances.tsv`` of its sign-off run (``--only`` with power,
+runs record Release 2.0 layout). Flops and gates are attributed by name
+(13,854 instances), the other cells by connectivity in 27 rounds (64,867);
+what stays unattributed is 1.0 um2 and 0.003 mW. Power is at SS on the
+workload, in mW, with the macro estimates of the limits file included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Area (um2)
+     - Clock
+     - Register
+     - Logic
+     - Macro
+     - Total
+   * - cell_lane (3)
+     - 2,312.8
+     - 2.536
+     - 2.728
+     - 2.037
+     -
+     - 7.301
+   * - bank_rmw (4)
+     - 2,276.8
+     - 1.788
+     - 1.497
+     - 1.156
+     -
+     - 4.441
+   * - row_quantizer (4)
+     - 1,918.6
+     - 0.621
+     - 0.885
+     - 2.319
+     -
+     - 3.825
+   * - bank_xbar
+     - 1,413.7
+     - 0.978
+     - 0.577
+     - 0.652
+     -
+     - 2.207
+   * - gray_pack
+     - 496.7
+     - 0.679
+     - 0.637
+     - 0.125
+     -
+     - 1.440
+   * - slope_divider
+     - 863.9
+     - 0.234
+     - 0.447
+     - 0.208
+     -
+     - 0.888
+   * - edge_setup
+     - 1,009.0
+     - 0.199
+     - 0.191
+     - 0.218
+     -
+     - 0.609
+   * - tile_sweep
+     - 440.4
+     - 0.165
+     - 0.137
+     - 0.281
+     -
+     - 0.583
+   * - edge_queue
+     - 182.3
+     - 0.113
+     - 0.066
+     - 0.035
+     -
+     - 0.214
+   * - config_ring
+     - 626.4
+     - 0.068
+     - 0.046
+     - 0.054
+     -
+     - 0.167
+   * - mem_bist, lane_dispatch, top, reset_sync
+     - 183.0
+     - 0.074
+     - 0.012
+     - 0.074
+     -
+     - 0.160
+   * - sram_256x128 (8) and sram_256x64 (2)
+     - 167.7
+     - 0.132
+     - 0.000
+     - 0.295
+     - 69.428
+     - 69.856
+   * - total
+     - 11,892.2
+     - 7.589
+     - 7.223
+     - 7.452
+     - 69.428
+     - 91.693
+
+The routed clock column holds the tree's buffers and gates that feed each
+unit, so it is larger than at synthesis (0.84 mW), where there is no tree.
+No routed database of release 1.1 exists on this machine, so the routed
+before-and-after comparison is by totals only: release 1.0 drew 108.44 mW
+in sign-off, 39.0 of it in standard cells, against 22.3 here.
