@@ -343,12 +343,12 @@ clocks until the clock tree exists. Area is the core area.
      - 41,853 (die 43,677)
      - 15-release-2.0-rtl-freeze
    * - release 2.0 first full pass, rebuilt tree stage and leaf-ordered chains (2a17d30)
-     - global route; detailed route running (3,147 router violations after two iterations)
-     - -12.1 (global route)
-     - -41.9
-     - +12.0 at FF (global route)
+     - GDS and views; sign-off layout, timing, power and IR checks; 91.69 mW
+     - +16.2 (signoff, func, SS); shift -3,996 on scan_en
+     - 0 in func
+     - +1.5 at SS, +5.3 at FF (signoff, func); shift -17.4
      - 0
-     -
+     - 0 router violations; full sign-off not finished
      - 41,853 (die 43,677)
      - 16-release-2.0-layout
    * - power by unit at synthesis, releases 1.1 and 2.0 (workload at SS)
