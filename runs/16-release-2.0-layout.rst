@@ -213,3 +213,25 @@ of bank 3's read leaves and resized others after the tree was balanced, and
 the extracted wires of the long bank 3 feed differ most from the estimate.
 The bank balance has to move after that repair, or be redone on the routed
 database as an ECO.
+
+Own checks on the final database
+--------------------------------
+
+.. code-block:: text
+
+   PASS scan_shift: 8 chains shift 13462 flops at 100 MHz (lengths 1803, 1804, 1804, 1804, 1804, 1804, 1804, 835)
+   PASS slvt_share: 6.92% SLVT (5446 of 78716 standard cells; LVT 73270, RVT 0; 5.33% of cell area)
+   PASS reset_xcheck: 2555 cycles checked, 0 unknown outputs
+   PASS utilization: 55.47% (cells 10575.9 um2 + macros 12640.3 um2 over core 41852.8 um2)
+   FAIL scan_flops: 13462 scan flops, 270 non-scan: u_config_ring.cfg_dose_scale[0]$_DFF_P_ is a DFFHQNx1_ASAP7_75t_L
+        outside the reset synchronizers and clock-domain synchronizers; ...
+   PASS scan_chains: 8 chains hold all 13462 scan flops, 7 on clk of 1803 to 1804 flops, 1 on ring_clk of 835
+
+The 270 include the 256 core copies of the configuration (240
+``cfg_thresholds`` and 16 ``cfg_dose_scale`` flops). In release 2.0 they
+load behind the ring's take gate directly from ring-domain registers, and
+the scan stage took each of them for the first stage of a synchronizer,
+since its rule asks only that D come from another domain through buffers.
+The rule needs a second condition, that the flop feed only its second
+stage. The other own checks (BIST on the netlist, views, IR margin, reset
+traffic) were not run on this database.

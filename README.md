@@ -132,8 +132,11 @@ summary line.
 
 On a clean clone of commit 4f79469 with an empty `HOME`, `.ci/run` passed 5
 of 5 steps in 631 s (10.5 minutes; ci-model 5 s, ci-function 280 s, ci-flow
-574 s, ci-targets 32 s, ci-early 57 s). The commits after it change only
-documents, run records and the pending list.
+574 s, ci-targets 32 s, ci-early 57 s), and the landing run of commit
+e27f5e0 took 727 s. Since then the function step also runs the ring transfer
+bench (`--only bench` passed 12 of 12, `--only mutants` took 6 minutes at 4
+jobs), and the flow's later stages changed, which CI does not reach. CI has
+not been timed at this commit.
 
 ## Other targets
 
@@ -150,7 +153,10 @@ broken inputs. `make gate-enables`
 reports placed timing at SS on the stitched database with every clock gate's
 clock pin moved early by `GATE_INSERTION_PS` (120 ps, an estimate until the
 tree is built). `make cases-check` compares the case data and the
-generator's output with the 1.1 digests.
+generator's output with the 1.1 digests. `make port-timing` runs the locked
+bench on the RTL of releases 1.1 and 2.0 with a port monitor and compares
+every transfer (about 45 s), and `make port-timing-test` shows it failing on
+a changed word.
 
 The project's own checks of targets that `signoff` does not measure take
 the design's files as arguments, and `make signoff` runs them on the final
@@ -181,6 +187,17 @@ surviving config_ring mutant (about 12 s each, Verilator).
   added (`--only crossings` passes with it). Drc, gatesim, faults, record,
   the BIST, scan-shift and reset-X simulations of the 2.0 netlist and the
   routed per-unit power table had not finished.
+- Scan: `make check-targets` on the final database fails `scan_flops`: 270
+  flops are not scan flops, 256 of them the core's copies of the
+  configuration (`u_config_ring.cfg_thresholds` and `cfg_dose_scale`). In
+  2.0 these load behind a clock gate straight from ring-domain registers,
+  with no multiplexer between, and the scan stage's synchronizer rule (a
+  flop whose D comes through buffers only from another domain) takes them
+  for first stages and keeps them out of the chains. The rule must also ask
+  that the flop feed only its second stage. The chains themselves pass: the
+  shift simulation shifts all 13,462 chained flops through the eight chains
+  (`make check-scan-shift`), and `make check-slvt` (6.92%) and `make
+  check-reset-x` pass on the 2.0 netlists.
 - Shift mode, setup: `scan_en` is an input of `clk`, and its paths into the
   ring's scan flops and clock gates fall under the 1 ns maximum delay that
   the SDC sets on `clk` to `ring_clk` crossings, with the 4 ns input delay
