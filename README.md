@@ -202,7 +202,10 @@ surviving config_ring mutant (about 12 s each, Verilator).
   ring's scan flops and clock gates fall under the 1 ns maximum delay that
   the SDC sets on `clk` to `ring_clk` crossings, with the 4 ns input delay
   counted (-3,996 ps, 839 endpoints). `scan_en` needs an input delay on
-  `ring_clk` too, and the crossing bound must start at registers.
+  `ring_clk` too, and the crossing bound must start at registers. A first try
+in shift.sdc (a `ring_clk` input delay on `scan_en` and false paths
+through it between the clocks) failed sign-off's constrained and exceptions
+checks and was taken out.
 - Shift mode, hold: five `scan_en` paths to SE pins miss by up to 17.4 ps,
   because the flow repairs hold in the functional mode only, where
   `scan_en` is held at 0.
