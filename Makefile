@@ -167,7 +167,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/grt.odb $(addprefix $(FLOW_DIR)/,route.
 
 eco: $(BUILD)/eco/eco.odb
 
-$(BUILD)/eco/eco.odb: $(BUILD)/route/route.odb $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl route_layers.tcl scan_enable_hold.tcl clock_trim.tcl) $(CORNER_SCRIPTS)
+$(BUILD)/eco/eco.odb: $(BUILD)/route/route.odb $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl route_layers.tcl scan_enable_hold.tcl clock_trim.tcl clock_descent.tcl) $(CORNER_SCRIPTS)
 	mkdir -p $(BUILD)/eco
 	EXTRACT_DB=$(BUILD)/route/route.odb EXTRACT_SPEF=$(BUILD)/eco/route.spef EXTRACT_REPORT=$(BUILD)/eco/route_timing.rpt \
 	  $(OPENROAD) $(FLOW_DIR)/extract.tcl 2>&1 | tee $(BUILD)/eco/route_extract.log; exit $${PIPESTATUS[0]}

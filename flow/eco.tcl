@@ -34,6 +34,13 @@ foreach inst [$block getInsts] {
 source [file join $::env(FLOW_DIR) clock_trim.tcl]
 set trim_budget 17.0
 set trimmed [trim_clocks]
+# Then the descent trim (flow/clock_descent.tcl), which may also size the
+# buffer that feeds a group of leaves, down to 16 ps at FF on the earliest
+# arrivals, 16.8 ps on the bound's measure, which leaves room for the
+# changes that the new routes of the resized cells bring.
+source [file join $::env(FLOW_DIR) clock_descent.tcl]
+set descent_target 16.0
+incr trimmed [descent_clocks]
 
 # The routed database passes unchanged when it meets setup and hold at both
 # corners and every slew and capacitance limit and needs no trim; a
@@ -156,14 +163,27 @@ foreach net $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   } else {
-    # A net made by this script before the window (a hold chain's output)
-    # has no wire to destroy, and global route only sees the nets that
-    # change inside the window: in the second pass of release 2.0 the two
-    # scan enable chains' nets got no guide and stayed unrouted. Moving one
-    # of its pins off and back marks such a net.
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
+    # A net made before the window (a hold buffer's or a scan enable
+    # chain's output) has no wire to destroy, and global route gives a guide
+    # only to a net that is made inside the window: in the second pass of
+    # release 2.0 the two scan enable chains' nets got none and stayed
+    # unrouted, and moving one pin off and back did not mark them either (a
+    # trial on the routed database: no guide, against six when the net was
+    # made again). Such a net is made again here, with its name, type and
+    # pins.
+    if {[llength [$net getBTerms]]} {
+      error "eco: [$net getName] has a port but no wire"
+    }
+    set name [$net getName]
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
       $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
       $iterm connect $net
     }
   }
