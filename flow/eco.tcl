@@ -169,22 +169,26 @@ foreach net $touched {
     # release 2.0 the two scan enable chains' nets got none and stayed
     # unrouted, and moving one pin off and back did not mark them either (a
     # trial on the routed database: no guide, against six when the net was
-    # made again). Such a net is made again here, with its name, type and
-    # pins.
-    if {[llength [$net getBTerms]]} {
-      error "eco: [$net getName] has a port but no wire"
-    }
+    # made again). Such a net is made again here, with its name, type, pins
+    # and port (the hold repair buffers an input port on a new net).
     set name [$net getName]
     set type [$net getSigType]
     set iterms [$net getITerms]
+    set bterms [$net getBTerms]
     foreach iterm $iterms {
       $iterm disconnect
+    }
+    foreach bterm $bterms {
+      $bterm disconnect
     }
     odb::dbNet_destroy $net
     set net [odb::dbNet_create $block $name]
     $net setSigType $type
     foreach iterm $iterms {
       $iterm connect $net
+    }
+    foreach bterm $bterms {
+      $bterm connect $net
     }
   }
 }
