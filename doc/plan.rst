@@ -333,6 +333,20 @@ stage models them: in the first pass, which allowed M2, global route put 73% of 
 clock nets' guide length on M2 and M3, with twice M5's resistance, and the bank spreads
 grew from the placed tree to the routed one (runs, Release 2.0 layout).
 
+Sizes alone move a leaf by about 10 ps, and in the second pass bank 3's
+latest leaves (a leaf buffer of 20 registers and two own leaves, all behind
+one pad) stayed 19.2 ps from its earliest on the extracted wires, 21.7 ps
+on the bound's measure. The ECO therefore ends the trim with a descent
+(``flow/clock_descent.tcl``): each step takes the region's earliest and
+latest registers, times every buffer size from BUFx2 to BUFx16f on their
+leaf drivers and on the buffers that feed those leaves (where such a buffer
+feeds only the region's leaves), and keeps the one change that narrows the
+region most, until it is within 16 ps at FF on the earliest arrivals. The
+SDC's derates of 0.95 and 1.05 apply to every cell and wire of the tree, so
+the bound's mean of early and late is the early arrival over 0.95, and 16
+ps early is 16.8 ps on it. In the second pass it resized one feed in bank
+2 and three in bank 3 (runs, Release 2.0 second pass ECO).
+
 The scan chains are ordered again once the tree is built. Each clock's flops
 are walked along the tree from its port, leaf by leaf and nearest branch
 first, and the walk is cut into the chains at equal lengths. On the placed

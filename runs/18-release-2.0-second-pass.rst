@@ -200,6 +200,149 @@ incremental window, and global route only routes nets that change inside
 that window, so they got no guide. ``flow/eco.tcl`` now moves a pin of each
 such net off and back inside the window; that change has not been run yet.
 
+ECO with the descent trim
+-------------------------
+
+The ECO was run a third time with that change (466f5ca) and stopped again on
+the same two nets: moving a pin off and back inside the window does not
+mark a net for global route. A trial on the routed database (a session of
+its own: one BUFx2 put in front of each of the two SE pins before the
+window, as the ECO does) gave the new nets no guide that way, and six guides
+each when the net was destroyed and made again inside the window.
+``flow/eco.tcl`` now makes every wire-less net among those it routes again
+anew inside the window, with its name, type, pins and port (64db1af,
+82810e2; the hold repair buffers ``scan_in[0]`` on a new net that keeps the
+port, on which the first version stopped 8 minutes in).
+
+The same ECO now ends the trim with a descent (``flow/clock_descent.tcl``,
+64db1af): each step takes the region's earliest and latest registers, times
+every buffer size from BUFx2 to BUFx16f on their leaf drivers and on the
+buffers that feed only the region's leaves, and keeps the one change that
+narrows the region most, down to 16 ps at FF on the earliest arrivals. The
+per-leaf table of bank 3 on the routed database (a session of its own at
+FF) showed why the leaf trim could not close it: its latest registers, 235
+to 240.5 ps on the bound's measure, are a leaf buffer of 20 registers and
+two own leaves that all hang from one BUFx4 pad, ``clock_leaf_pad_150_0``,
+and are no earlier at BUFx16f than at BUFx6f, while its earliest, the
+``read_clk`` leaves at 218.8 to 219.4 ps, are already on BUFx4 and BUFx5.
+In the ECO run of 82810e2 (31 minutes in all with the two extractions, 8 threads):
+
+.. code-block:: text
+
+   clock_trim: bank 2, 692 registers on 96 leaves and 0 elsewhere, 17.9 ps apart at FF before, 17.2 after, 27 leaf drivers resized
+   clock_trim: bank 3, 692 registers on 95 leaves and 0 elsewhere, 20.1 ps apart at FF before, 19.2 after, 51 leaf drivers resized
+   clock_descent: bank 2 step 1, clock_leaf_pad_136_0 BUFx4_ASAP7_75t_L to BUFx12f_ASAP7_75t_L, 7.5 ps
+   clock_descent: bank 3 step 1, clock_leaf_pad_150_0 BUFx4_ASAP7_75t_L to BUFx12f_ASAP7_75t_L, 17.6 ps
+   clock_descent: bank 3 step 2, clock_leaf_pad_178_0 BUFx4_ASAP7_75t_L to BUFx2_ASAP7_75t_L, 17.0 ps
+   clock_descent: bank 3 step 3, clock_leaf_pad_159_0 BUFx4_ASAP7_75t_L to BUFx2_ASAP7_75t_L, 15.0 ps
+   eco: routed database setup 17.9 ps, hold -1.5 ps, 0 slew and 0 capacitance misses, 2 scan enable pins under 4 ps of hold
+   eco: 90 cells added or resized
+   eco: 130 nets routed again
+   eco: routed with 0 violations
+
+The hold repair added 6 buffers and the scan enable repair one BUFx2 on
+each of two SE pins; 90 cells were added or resized (at most 7.5 um moved
+in legalization) and 130 nets routed again. The router went from 318
+violations to 1, 1 and 0 in 20 minutes (peak 32.6 GB). ``make
+check-clocks`` on the ECO database with its extraction (``eco/eco.odb``,
+``eco/eco.spef``) then passed:
+
+.. code-block:: text
+
+   func   FF     clk       12889 registers   206.0   229.6   252.9   46.9
+                          region skew: g_bank[0] 10.0, g_bank[1] 13.1, g_bank[2] 8.0, g_bank[3] 16.7
+                          quantizer error skew: g_row[0] 2.0, g_row[1] 1.6, g_row[2] 2.1, g_row[3] 2.9
+                          macros 18.1 to 41.2 ahead of their region
+   func   FF     ring_clk    843 registers   121.8   127.4   132.8   11.0
+   PASS clock_skew: 2 modes at SS, TT and FF (bounds: banks and ring 20 ps at FF, quantizer error registers 5 ps at SS, whole clock 100 ps, insertion 500 ps at SS, macros 0 to 100 ps ahead of their region), build/flow/eco/eco.odb with extracted wires from build/flow/eco/eco.spef
+
+Bank 3 came out at 16.7 ps, against 15.0 / 0.95 = 15.8 ps predicted, and
+bank 2 at 8.0 ps. This is the third attempt at the bank bound on release
+2.0 (the first pass's subtrees in the channels, this pass's clock layers and
+leaf trim, and the descent), and the first that meets it.
+
+Final database and sign-off
+---------------------------
+
+``make signoff`` on this build at ae007a8 (flow 82810e2, with the Liberty
+models of this final database committed to ``views/``) found the ECO
+database up to date and ran the final stage's report (4 minutes), the
+sign-off run (28 minutes at 6 jobs) and the own checks (13 minutes), 45
+minutes in all, beside the release clone's global route and detailed route
+at 8 threads:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 307 s
+   PASS  slack        42 of 42 items passed, 663 s
+   PASS  power        4 of 4 items passed, 770 s
+   PASS  gatesim      16 of 16 items passed, 988 s
+   PASS  ir           2 of 2 items passed, 1084 s
+   PASS  clocks       16 of 16 items passed, 1121 s
+   PASS  routing      6 of 6 items passed, 1122 s
+   PASS  drc          3 of 3 items passed, 1411 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... die_area_um2=43677 core_area_um2=41853 cell_area_um2=11801 wire_length_um=5.4089e+05 power_mw=91.19 period_ns=1 setup_slack_ns=0.018056 hold_slack_ns=0.003988 ...
+   SIGNOFF PASS drumlin_rast: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +18.1
+     - +153.7
+     - +204.9
+   * - hold, func
+     - +11.9
+     - +10.3
+     - +4.0
+   * - setup, shift
+     - +832.7
+     - +888.6
+     - +917.9
+   * - hold, shift
+     - +11.9
+     - +10.3
+     - +4.0
+
+The worst hold path at FF is ``g_lane[0].u_cell_lane.upd_area[15]`` to
+``u_bank_xbar.entry_area[591]`` D, in both modes; the port path from
+``scan_in[0]`` that had 0.6 ps before the ECO got hold buffers there. Power is
+91.19 mW at SS on the workload: clock 7.26, sequential 7.22, combinational
+7.28 and macros 69.43 mW. The static drop is 1.25% on VDD and 1.39% on VSS at
+that power (limit 2.4%), and ``make check-ir`` scales it to 1.56% and 1.73%
+at 1.25 times (limit 3%).
+
+Own checks on the final database, all PASS: the target checks (outline,
+utilization 55.49%, macros, keep-outs, pin sides, 13,718 scan flops in 8
+chains, layers), scan shift through all eight chains, the reset X check
+(2,555 cycles, no unknown output), core resets in mid-traffic, SLVT 6.69%
+(5,192 of 77,612 standard cells), the views (LEF and Liberty at SS, TT and
+FF), memory BIST on the final netlist (10 of 10 macros, 56 s) and:
+
+.. code-block:: text
+
+   func   SS     clk       12889 registers   373.0   400.5   434.0   61.0
+   func   FF     clk       12889 registers   206.0   229.6   252.9   46.9
+                          region skew: g_bank[0] 10.0, g_bank[1] 13.1, g_bank[2] 8.0, g_bank[3] 16.7
+   func   FF     ring_clk    843 registers   121.8   127.4   132.8   11.0
+   PASS clock_skew: 2 modes at SS, TT and FF (bounds: banks and ring 20 ps at FF, ...), final.odb with extracted wires from final.spef
+
+``make hold-classes`` on the final database:
+
+.. code-block:: text
+
+   class                  hold cells   area (um2)
+   scan hop                      292        21.29
+   port path                     338        24.64
+   macro input                     9         0.66
+   register to register         1651       120.36
+   total                        2290       166.94
+
 Routed results, before the ECO
 ------------------------------
 

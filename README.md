@@ -11,8 +11,8 @@ scale, the level thresholds and the status, and starts memory BIST.
 
 ![routed layout of release 2.0](runs/final-2.0.png)
 
-The routed block of release 2.0 (die 255.96 x 170.64 um, from the first full
-pass in runs/16-release-2.0-layout.rst). The macros are blue: tile buffer
+The routed block of release 2.0 (die 255.96 x 170.64 um, the final database
+of the second pass in runs/18-release-2.0-second-pass.rst). The macros are blue: tile buffer
 bank pairs along the north edge, the edge queue pair in the south-west
 corner. Bank engines (red) fill the channels between their two macros, with
 the crossbar queues (orange) between the pairs and below them. Edge setup is
@@ -26,45 +26,44 @@ is runs/final.png.
 ## Status
 
 The tree is release 2.0, the compact derivative: the function of release 1.1
-on an outline 9.4% smaller, with the RTL frozen at 5bef7d5. It is not signed
-off. The last signed-off design is release 1.1.1 (3816612), whose figures
-are in runs/14-release-1.1.1.rst.
+on an outline 9.4% smaller, with the RTL frozen at 5bef7d5. Its second
+layout pass (flow at 82810e2; runs/18-release-2.0-second-pass.rst) is
+signed off on the working build: `make signoff` at ae007a8 gave SIGNOFF
+PASS (30 checks passed, frozen, antenna, levels and record not applicable)
+and every own check passed, bank clock spreads included. The release run
+from a clean clone (`make signoff`, then `signoff run --release`) is the one
+step of release 2.0 still open; until it lands, the last released design is
+release 1.1.1 (3816612), whose figures are in runs/14-release-1.1.1.rst.
 
-The second pass (flow at 1f30a43; runs/18-release-2.0-second-pass.rst)
-fixed the first pass's misses at their causes: the configuration copies are
-scanned again, `scan_en` is timed into the ring as an ordinary shift-clock
-path and gets its own hold repair, clock nets are routed on M4 to M7, and
-the leaf drivers are sized to balance each bank and the ring. It is routed
-with no router violation, and on that routed database sign-off's slack,
-power, clocks, electrical, constraint and SDC checks pass in both modes.
-Bank 3's clock spread is still 1.7 ps over its bound, and the ECO stage
-after routing stopped on its unrouted-net guard, so the pass has no final
-database, GDS or views yet. The first pass (flow at 2a17d30;
-runs/16-release-2.0-layout.rst) is the last one with GDS and views.
+The second pass fixed the first pass's misses at their causes: the
+configuration copies are scanned again, `scan_en` is timed into the ring as
+an ordinary shift-clock path and gets its own hold repair, clock nets are
+routed on M4 to M7, the leaf drivers are sized to balance each bank and the
+ring, and the ECO ends that trim with a descent that may also size the
+buffer feeding a group of leaves, which brought bank 3 from 21.7 to 16.7 ps.
 
-| Item | Release 2.0, second pass | Release 2.0, first pass | Release 1.0 | Goal |
+| Item | Release 2.0, second pass (final) | Release 2.0, first pass | Release 1.0 | Goal |
 |---|---|---|---|---|
 | Die area | 255.96 x 170.64 um, 43,677 um2 | same | 268.92 x 179.28 um, 48,212 um2 | at most 45,800 um2 (43,677.1 as the frozen outline) |
-| Standard-cell area | 10,582.2 um2, placement buffers aside (check-targets) | 10,575.9 um2 the same way; 11,892.2 um2 at sign-off | 14,057.8 um2 (sign-off) | |
-| Cells | 71,290 synthesized, 77,604 standard cells routed before the ECO (check-slvt) | 78,716 the same way | 91,970 synthesized, 97,645 routed | |
-| Hold cells | 2,284 (290 on scan hops, 337 on ports, 9 at macros) | 3,308 (365 on scan hops) | 3,500 (2,043 on scan hops) | |
-| Workload power (sign-off, SS) | 91.15 mW: clock 7.22, sequential 7.22, combinational 7.28, macros 69.43 | 91.69 mW | 108.44 mW (39.0 in standard cells) | at most 106.5 mW |
-| Static IR drop at 1.25 times | not run | VDD 1.36%, VSS 1.73% | VDD 1.94%, VSS 2.11% | 3% |
-| Setup, func, SS | +17.9 ps | +16.2 ps | +19.4 ps | met |
-| Hold, func | +0.6 ps at SS, +0.9 ps at FF | +1.5 ps at SS, +5.3 ps at FF | +6.3 ps at FF | met |
-| Setup and hold, shift | +832.7 ps, +0.6 ps | -3,996 ps, -17.4 ps | met | met |
-| Bank spreads at FF (`make check-clocks`, extracted) | 9.8, 13.1, 19.1 and 21.7 ps | 23.2, 16.8, 16.0 and 37.1 ps | 13.9, 16.3, 31.4 and 19.6 ps | 20 ps (open) |
+| Standard-cell area | 10,582.8 um2, placement buffers aside (check-targets); 11,800.9 um2 at sign-off | 10,575.9 um2 the same way; 11,892.2 um2 at sign-off | 14,057.8 um2 (sign-off) | |
+| Cells | 71,290 synthesized, 77,612 standard cells routed (check-slvt) | 78,716 the same way | 91,970 synthesized, 97,645 routed | |
+| Hold cells | 2,290 (292 on scan hops, 338 on ports, 9 at macros, 1,651 register to register) | 3,308 (365 on scan hops) | 3,500 (2,043 on scan hops) | |
+| Workload power (sign-off, SS) | 91.19 mW: clock 7.26, sequential 7.22, combinational 7.28, macros 69.43 | 91.69 mW | 108.44 mW (39.0 in standard cells) | at most 106.5 mW |
+| Static IR drop at 1.25 times | VDD 1.56%, VSS 1.73% | VDD 1.36%, VSS 1.73% | VDD 1.94%, VSS 2.11% | 3% |
+| Setup, func, SS | +18.1 ps | +16.2 ps | +19.4 ps | met |
+| Hold, func | +11.9 ps at SS, +4.0 ps at FF | +1.5 ps at SS, +5.3 ps at FF | +6.3 ps at FF | met |
+| Setup and hold, shift | +832.7 ps, +4.0 ps at FF | -3,996 ps, -17.4 ps | met | met |
+| Bank spreads at FF (`make check-clocks`, extracted) | 10.0, 13.1, 8.0 and 16.7 ps | 23.2, 16.8, 16.0 and 37.1 ps | 13.9, 16.3, 31.4 and 19.6 ps | 20 ps |
 | Ring spread at FF | 11.0 ps | 20.6 ps | 14.3 ps | 20 ps |
-| Whole-clock spread, insertion at SS | 78.7 ps, up to 451.7 ps | 84.1 ps, up to 475.6 ps | 90.9 ps | 100 ps, 500 ps |
+| Whole-clock spread, insertion at SS | 61.0 ps, up to 434.0 ps | 84.1 ps, up to 475.6 ps | 90.9 ps | 100 ps, 500 ps |
 | Error registers at SS | at most 2.9 ps | at most 3.0 ps | 2.9 ps | 5 ps |
 | Scan | 13,718 flops in 8 chains (1,840 to 1,841 and 835), 14 out (synchronizers) | 270 flops out of the chains | all | every flop but the synchronizers |
-| Router violations, overflow | 0, 0 | 0, 0 | 0, 0 | 0 |
+| Router violations, overflow | 0, 0 (DRC and LVS pass at sign-off) | 0, 0 | 0, 0 | 0 |
 | Detailed route | 87 minutes | 108 minutes (beside a second run) | | |
 
-The second pass's figures are of `route/route.odb`, before the ECO: a
-sign-off run with `--only` slack, power, constrained, exceptions, clocks,
-electrical and sdc on a working copy of the configuration that names that
-database, and the own checks on it.
+The second pass's figures are of its final database, from `make signoff`
+at ae007a8 on the working build (sign-off's report and the own checks) and
+`make hold-classes` on the same database.
 
 ## Release 2.0
 
@@ -109,7 +108,7 @@ power, so a lock or goal item of an old release can fail where it passed.
 | `tests/` | vector generator, generated test cases and the ring transfer bench |
 | `formal/` | equivalence proofs of the surviving mutants |
 | `flow/` | Tcl flow library, SDC by mode, own checks |
-| `views/` | abstract LEF and Liberty models of release 2.0 from its first routed pass, written by `make views` |
+| `views/` | abstract LEF and Liberty models of release 2.0 from the final database of its second pass, written by `make views` |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | plan, interface, integration notes and design review |
 | `runs/` | run table, run records, the sign-off figures (`signoff.csv`), the release digests and the 1.1 case digests |
@@ -189,28 +188,17 @@ surviving config_ring mutant (about 12 s each, Verilator).
 
 ## Open items
 
-- Release 2.0 is not signed off, and the release run from a clean clone
-  (`make signoff`, then `signoff run --release`) is not done.
-- The ECO stage of the second pass repaired hold (routed database at -1.5
-  ps on its own extraction) and two scan enable pins and trimmed banks 2 and
-  3, and its detailed route ended with 0 violations, but the stage stopped
-  on its guard that the design has unrouted nets, and wrote no database.
-  Run again with the nets listed, they were the two scan enable hold
-  chains' nets made in the ECO before global route's incremental window
-  opens, which global route never saw. `flow/eco.tcl` now marks such nets
-  inside the window; that change has not been run yet. Until it is, the
-  second pass has no final database, GDS, views, IR figure, DRC or LVS,
-  and the committed views are still those of the first pass.
-- Bank 3's clock spread is 21.7 ps at FF on the routed database against
-  the 20 ps bound of doc/plan.rst (signoff/pending); banks 0 to 2 (9.8, 13.1
-  and 19.1 ps) and the ring (11.0 ps) pass. The ECO's trim had brought bank
-  3 to 19.2 ps on the earliest arrivals. The leaf trim moves a leaf by
-  about 10 ps at most, and in the tree stage it runs before the steps that
-  place and pad the own leaves, which are bank 3's latest; a trim at the
-  end of the stage that can also add a pad is the next change. Release 1.0
-  and 1.1.1 missed the bank bound too (bank 2, 31.4 ps).
-- Hold is met with little to spare on the routed database: +0.6 ps at SS
-  and +0.9 ps at FF, on `scan_in[0]` to `u_edge_queue.count[3]` SI.
+- Release 2.0 is signed off on the working build only. The release run from
+  a clean clone with an empty build (`make signoff`, then `signoff run
+  --release`) is not done, and the releases table has no commit for 2.0.
+- Hold at FF is met by 4.0 ps, on a lane-to-crossbar path
+  (`g_lane[0].u_cell_lane.upd_area[15]` to `u_bank_xbar.entry_area[591]`);
+  the ECO repairs hold to a 4 ps margin on its own extraction.
+- The bank clock spreads are met only by the ECO's descent trim on the
+  extracted wires: on the placed tree and at global route bank 3 is still
+  over the bound (26.7 and 21.7 ps), since the tree stage's own leaves and
+  pads come after its trim there. A tree stage that balances to the bound
+  unaided was not tried.
 - Mutants: with the ring transfer bench as an extra bench, sign-off's draw
   (`--only mutants`) catches 29 of 30 and 19 of 20 in control logic. The
   survivors are the two lane walk mutants that `make mutant-proofs` proves
