@@ -369,3 +369,21 @@ clocks until the clock tree exists. Area is the core area.
      - 0 router violations; bank 3 21.7 ps at FF (bound 20)
      - 41,853 (die 43,677)
      - 18-release-2.0-second-pass
+   * - release 2.0 second pass, ECO with descent trim and remade wire-less nets (82810e2), make signoff on the working build (ae007a8)
+     - GDS and views; SIGNOFF PASS, 30 checks; every own check passes; 91.19 mW
+     - +18.1 (signoff, func, SS); shift +832.7
+     - 0
+     - +11.9 at SS, +4.0 at FF (signoff, func and shift)
+     - 0
+     - 0 (drc and lvs pass); banks 10.0, 13.1, 8.0, 16.7 ps at FF
+     - 41,853 (die 43,677)
+     - 18-release-2.0-second-pass
+   * - release 2.0 release run: clean clone, make signoff (0339127), signoff run --release
+     - GDS and views; SIGNOFF PASS in make signoff (29 checks); release run FAIL on one fault entry (5 of 6 faults, record 22 of 22)
+     - +18.1 (signoff, func, SS); shift +832.7
+     - 0
+     - +11.9 at SS, +4.0 at FF
+     - 0
+     - 0 (drc and lvs pass)
+     - 41,853 (die 43,677)
+     - 19-release-2.0

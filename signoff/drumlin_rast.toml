@@ -122,10 +122,10 @@ needs = ["build/flow/final/final.odb"]
 
 [[fault]]
 name = "scan_chain_skips_flop"
-build = "env BREAK_FROM=build/flow/final/final.odb BREAK_FAULT=chain BREAK_TO=build/flow/final/final.odb BREAK_CHAINS=build/flow/scan/chains.txt openroad -no_init -no_splash -exit -threads 4 flow/break_database.tcl"
-command = "make check-scan-shift OWN_DIR=build/own/drumlin_rast OWN_DB=build/flow/final/final.odb SCAN_CHAINS=build/flow/scan/chains.txt"
+build = "env BREAK_FROM=build/flow/final/final.odb BREAK_FAULT=chain BREAK_TO=build/flow/final/final.odb BREAK_CHAINS=build/flow/cts/chains.txt openroad -no_init -no_splash -exit -threads 4 flow/break_database.tcl"
+command = "make check-scan-shift OWN_DIR=build/own/drumlin_rast OWN_DB=build/flow/final/final.odb SCAN_CHAINS=build/flow/cts/chains.txt"
 says = "FAIL chain 5 "
-needs = ["build/flow/final/final.odb", "build/flow/scan/chains.txt"]
+needs = ["build/flow/final/final.odb", "build/flow/cts/chains.txt"]
 release = true
 
 # The core reset synchronizer never sees rst_n.

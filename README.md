@@ -27,12 +27,16 @@ is runs/final.png.
 
 The tree is release 2.0, the compact derivative: the function of release 1.1
 on an outline 9.4% smaller, with the RTL frozen at 5bef7d5. Its second
-layout pass (flow at 82810e2; runs/18-release-2.0-second-pass.rst) is
-signed off on the working build: `make signoff` at ae007a8 gave SIGNOFF
-PASS (30 checks passed, frozen, antenna, levels and record not applicable)
-and every own check passed, bank clock spreads included. The release run
-from a clean clone (`make signoff`, then `signoff run --release`) is the one
-step of release 2.0 still open; until it lands, the last released design is
+layout pass (flow at 82810e2; runs/18-release-2.0-second-pass.rst) gave
+SIGNOFF PASS with `make signoff` twice: at ae007a8 on the working build (30
+checks passed) and at 0339127 in a clean clone with an empty build (29
+passed; the lock comparison is not applicable there, and `signoff lock`
+passes in the project). Every own check passed in both, bank clock spreads
+included, and the clone's final DEF, netlist and views equal the working
+build's byte for byte (runs/19-release-2.0.rst). `signoff run --release` in
+the clone then failed one release fault, whose entry named the scan stage's
+chain list instead of the tree stage's; the entry is corrected and not yet
+run. Release 2.0 is therefore not released; the last released design is
 release 1.1.1 (3816612), whose figures are in runs/14-release-1.1.1.rst.
 
 The second pass fixed the first pass's misses at their causes: the
@@ -188,9 +192,12 @@ surviving config_ring mutant (about 12 s each, Verilator).
 
 ## Open items
 
-- Release 2.0 is signed off on the working build only. The release run from
-  a clean clone with an empty build (`make signoff`, then `signoff run
-  --release`) is not done, and the releases table has no commit for 2.0.
+- Release 2.0's release run failed: `signoff run --release` at 0339127
+  failed the fault `scan_chain_skips_flop` (5 of 6 faults; the check caught
+  the broken chain, but as chain 0, since the fault's entry named the scan
+  stage's chain list and the tree stage orders the chains again). The entry
+  now names `build/flow/cts/chains.txt`; the release run has to be made
+  again, and the releases table has no commit for 2.0.
 - Hold at FF is met by 4.0 ps, on a lane-to-crossbar path
   (`g_lane[0].u_cell_lane.upd_area[15]` to `u_bank_xbar.entry_area[591]`);
   the ECO repairs hold to a 4 ps margin on its own extraction.
