@@ -471,19 +471,22 @@ Open
 - Activity is counted once per time step, so glitches are not counted, as
   in sign-off. A bit that is high when the window opens counts one toggle
   too many.
-- The routed mode has run only on the synthesized netlist with a stand-in
-  instance file. The final netlist of a routed design, with its buffers and
-  clock tree, has not been grouped yet.
+- The routed mode's grouping is checked only on the synthesized netlist
+  with a stand-in instance file; on the routed netlists below, only the
+  sum is compared with sign-off's total.
 
 Routed release 2.0
 ------------------
 
-``make unit-power-routed`` on the final netlist of the first 2.0 pass and
-the ``power/instances.tsv`` of its sign-off run (``--only`` with power,
-runs record Release 2.0 layout). Flops and gates are attributed by name
-(13,854 instances), the other cells by connectivity in 27 rounds (64,867);
-what stays unattributed is 1.0 um2 and 0.003 mW. Power is at SS on the
-workload, in mW, with the macro estimates of the limits file included:
+``make unit-power-routed`` on the final netlist of the second 2.0 pass
+(flow 82810e2) and the ``power/instances.tsv`` of its ``make signoff`` run
+at ae007a8 (runs record Release 2.0, second pass). Flops and gates are
+attributed by name (13,854 instances), the other cells by connectivity in
+27 rounds (63,763); what stays unattributed is 1.0 um2 and 0.003 mW. Power
+is at SS on the workload, in mW, with the macro estimates of the limits
+file included. The last column is the total of the first pass's final
+netlist, from the same command on its ``--only`` power run (runs record
+Release 2.0 layout):
 
 .. list-table::
    :header-rows: 1
@@ -495,100 +498,127 @@ workload, in mW, with the macro estimates of the limits file included:
      - Logic
      - Macro
      - Total
+     - Total, first pass
    * - cell_lane (3)
-     - 2,312.8
-     - 2.536
-     - 2.728
-     - 2.037
+     - 2,297.6
+     - 2.535
+     - 2.727
+     - 1.998
      -
+     - 7.261
      - 7.301
    * - bank_rmw (4)
-     - 2,276.8
-     - 1.788
-     - 1.497
-     - 1.156
+     - 2,235.5
+     - 1.588
+     - 1.500
+     - 1.123
      -
+     - 4.211
      - 4.441
    * - row_quantizer (4)
-     - 1,918.6
-     - 0.621
-     - 0.885
-     - 2.319
+     - 1,907.2
+     - 0.603
+     - 0.882
+     - 2.260
      -
+     - 3.744
      - 3.825
    * - bank_xbar
-     - 1,413.7
-     - 0.978
-     - 0.577
-     - 0.652
+     - 1,400.4
+     - 0.927
+     - 0.578
+     - 0.635
      -
+     - 2.140
      - 2.207
    * - gray_pack
-     - 496.7
-     - 0.679
-     - 0.637
-     - 0.125
+     - 495.8
+     - 0.659
+     - 0.636
+     - 0.122
      -
+     - 1.417
      - 1.440
    * - slope_divider
-     - 863.9
-     - 0.234
-     - 0.447
-     - 0.208
+     - 861.2
+     - 0.233
+     - 0.446
+     - 0.204
      -
+     - 0.884
      - 0.888
    * - edge_setup
-     - 1,009.0
-     - 0.199
-     - 0.191
-     - 0.218
+     - 991.4
+     - 0.189
+     - 0.192
+     - 0.210
      -
+     - 0.591
      - 0.609
    * - tile_sweep
-     - 440.4
-     - 0.165
-     - 0.137
-     - 0.281
+     - 432.2
+     - 0.151
+     - 0.136
+     - 0.275
      -
+     - 0.563
      - 0.583
    * - edge_queue
-     - 182.3
-     - 0.113
-     - 0.066
+     - 182.6
+     - 0.100
+     - 0.065
      - 0.035
      -
+     - 0.200
      - 0.214
    * - config_ring
-     - 626.4
+     - 645.8
      - 0.068
-     - 0.046
-     - 0.054
+     - 0.047
+     - 0.059
      -
+     - 0.174
      - 0.167
    * - mem_bist, lane_dispatch, top, reset_sync
-     - 183.0
-     - 0.074
-     - 0.012
-     - 0.074
+     - 183.7
+     - 0.070
+     - 0.013
+     - 0.073
      -
+     - 0.155
      - 0.160
    * - sram_256x128 (8) and sram_256x64 (2)
-     - 167.7
+     - 166.5
      - 0.132
      - 0.000
-     - 0.295
-     - 69.428
+     - 0.289
+     - 69.426
+     - 69.848
      - 69.856
+   * - unattributed
+     - 1.0
+     - 0.003
+     - 0.000
+     - 0.000
+     -
+     - 0.003
+     -
    * - total
-     - 11,892.2
-     - 7.589
-     - 7.223
-     - 7.452
-     - 69.428
+     - 11,800.9
+     - 7.258
+     - 7.222
+     - 7.284
+     - 69.426
+     - 91.190
      - 91.693
 
-The routed clock column holds the tree's buffers and gates that feed each
-unit, so it is larger than at synthesis (0.84 mW), where there is no tree.
-No routed database of release 1.1 exists on this machine, so the routed
-before-and-after comparison is by totals only: release 1.0 drew 108.44 mW
-in sign-off, 39.0 of it in standard cells, against 22.3 here.
+The second pass's sign-off gave 91.19 mW, the sum above. The routed clock
+column holds the tree's buffers and gates that feed each unit, so it is
+larger than at synthesis (0.84 mW), where there is no tree. Against the
+first pass, the bank engines draw 0.23 mW less and the lanes and
+quantizers 0.04 and 0.08 mW less; this record does not split that change
+by cause (the second pass differs in its chain order, tree and hold
+cells, as its run record says). No routed database of release 1.1 exists on
+this machine, so the routed before-and-after comparison is by totals only:
+release 1.0 drew 108.44 mW in sign-off, 39.0 of it in standard cells,
+against 21.8 here.
