@@ -67,8 +67,12 @@ final stage and sign-off ran beside the clone.
      - 190 (3 h 10 min)
    * - ``make -j2 signoff`` (final report, sign-off run with ``--record`` at 6 jobs, own checks beside it)
      - 35.6
-   * - ``signoff run --release`` (8 jobs)
+   * - ``signoff run --release`` at 0339127 (8 jobs)
      - 24.5 (FAIL, below)
+   * - ``signoff run --release`` at 3cbd1f5 (8 jobs)
+     - 29.8 (PASS, below)
+   * - ``make -j2 signoff`` at 3cbd1f5, after the release run
+     - 40.8 (PASS, below)
 
 Sign-off
 --------
@@ -120,8 +124,43 @@ tree stage orders the chains again along the built tree and writes
 scan stage's chain 5 is no longer the database's chain 5. The check caught
 the fault; the fault's entry in the sign-off configuration named the old
 chain list. The entry now names ``build/flow/cts/chains.txt`` for the
-break, the check and its inputs (this commit); that change has not been
-run, and release 2.0 has no passing release run yet.
+break, the check and its inputs (3cbd1f5).
+
+Before the second release run the entry was tried by hand on a copy of the
+clone's final database: ``flow/break_database.tcl`` with the tree stage's
+list left ``u_edge_setup.record[81]`` out of chain 5, and ``make
+check-scan-shift`` on the copy exited with 2::
+
+   FAIL chain 5 on clk: 1840 flops, even inversions, 258 bits compared, 120 wrong (0 unknown), first at cycle 1839; scan_out matches scan_in after 1839 flops with odd inversions
+   FAIL scan_shift: 1 of 8 chains (5) do not shift (13718 flops; lengths 1840, 1840, 1841, 1840, 1841, 1840, 1841, 835)
+
+The clone was then brought forward to 3cbd1f5, which changes only that
+entry and records; ``make -n signoff`` listed no flow stage. ``signoff run
+signoff/drumlin_rast.toml -j 8 --release --out build/signoff/release``
+(15:19 to 15:49 UTC) passed::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 381 s
+           pass scan_chain_skips_flop: the command exited with 2 and printed 'FAIL chain 5 '
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS drumlin_rast: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Its figures equal the recorded ones: setup +18.1 ps and hold +11.9 ps at
+SS in func, hold +4.0 ps at FF, shift setup +832.7 ps, 91.19 mW, IR drop
+1.386% (VSS), 0 DRC and router violations, 77,612 placed cells. As in
+``make signoff``, the lock comparison is not applicable in the clone's
+folder; ``signoff lock`` in the project passes.
+
+``make -j2 signoff`` then ran once more in the clone at 3cbd1f5 (15:49 to
+16:30 UTC), so that the release commit has its own ``make signoff``. No
+flow stage ran again; the sign-off run printed ``SIGNOFF PASS drumlin_rast:
+29 passed; not applicable: lock, frozen, antenna, levels, record``, its
+recorded figures left ``runs/signoff.csv`` unchanged, and the own checks
+passed 7 of 7 with the figures above (IR 1.733% on the worst rail, 8 chains
+of 13,718 flops, SLVT 6.69%, check-clocks, views at SS, TT and FF, memory
+BIST 10 of 10 macros) beside the target checks (11 of 11). Release 2.0 is
+the tree at 3cbd1f5.
 
 Digests
 -------

@@ -378,8 +378,8 @@ clocks until the clock tree exists. Area is the core area.
      - 0 (drc and lvs pass); banks 10.0, 13.1, 8.0, 16.7 ps at FF
      - 41,853 (die 43,677)
      - 18-release-2.0-second-pass
-   * - release 2.0 release run: clean clone, make signoff (0339127), signoff run --release
-     - GDS and views; SIGNOFF PASS in make signoff (29 checks); release run FAIL on one fault entry (5 of 6 faults, record 22 of 22)
+   * - release 2.0 release run: clean clone, make signoff (0339127), signoff run --release (0339127, then 3cbd1f5)
+     - GDS and views; SIGNOFF PASS in make signoff (29 checks); release run FAIL at 0339127 on one fault entry (5 of 6 faults), SIGNOFF PASS at 3cbd1f5 (30 checks, faults 6 of 6, record 22 of 22)
      - +18.1 (signoff, func, SS); shift +832.7
      - 0
      - +11.9 at SS, +4.0 at FF

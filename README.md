@@ -26,18 +26,20 @@ is runs/final.png.
 ## Status
 
 The tree is release 2.0, the compact derivative: the function of release 1.1
-on an outline 9.4% smaller, with the RTL frozen at 5bef7d5. Its second
-layout pass (flow at 82810e2; runs/18-release-2.0-second-pass.rst) gave
-SIGNOFF PASS with `make signoff` twice: at ae007a8 on the working build (30
-checks passed) and at 0339127 in a clean clone with an empty build (29
-passed; the lock comparison is not applicable there, and `signoff lock`
-passes in the project). Every own check passed in both, bank clock spreads
-included, and the clone's final DEF, netlist and views equal the working
-build's byte for byte (runs/19-release-2.0.rst). `signoff run --release` in
-the clone then failed one release fault, whose entry named the scan stage's
-chain list instead of the tree stage's; the entry is corrected and not yet
-run. Release 2.0 is therefore not released; the last released design is
-release 1.1.1 (3816612), whose figures are in runs/14-release-1.1.1.rst.
+on an outline 9.4% smaller, with the RTL frozen at 5bef7d5. Release 2.0 is
+released at 3cbd1f5 (runs/19-release-2.0.rst). In a clean clone with an
+empty build, `make views` built the design from synthesis to GDS and views
+(3 h 10 min at 8 threads), `signoff run --release` at 3cbd1f5 gave SIGNOFF
+PASS (30 checks passed, faults 6 of 6, record 22 of 22), and `make signoff`
+at 3cbd1f5 gave SIGNOFF PASS (29 checks passed; the lock comparison is not
+applicable in that folder, and `signoff lock` passes in the project) with
+every own check passing, in 40.8 minutes. The working build's `make signoff` at ae007a8 gave
+SIGNOFF PASS with 30 checks, the lock included, and the clone's final DEF,
+netlist and views equal the working build's byte for byte. The layout is
+that of the second pass (flow at 82810e2;
+runs/18-release-2.0-second-pass.rst). A first release run at 0339127 had
+failed one release fault, whose entry named the scan stage's chain list
+instead of the tree stage's; 3cbd1f5 corrected the entry.
 
 The second pass fixed the first pass's misses at their causes: the
 configuration copies are scanned again, `scan_en` is timed into the ring as
@@ -96,7 +98,7 @@ runs/17-unit-power.rst (`make unit-area`, `make unit-power-compare`).
 | 1.0 | 00b1c30 | the signed-off block of the fourth closure pass (runs/12-fourth-closure-pass.rst) | `make signoff` at 00b1c30 |
 | 1.1 | 7f54920 | the wrap rule and status bit `COVERAGE_WRAPPED` as an engineering change on 1.0 (runs/13-release-1.1-eco.rst) | `make signoff` at 7f54920 |
 | 1.1.1 | 3816612 | release 1.1 in the engineering-change form: release 1.0 in the tree and the change in `eco/` (runs/14-release-1.1.1.rst) | `make signoff` at 3816612 |
-| 2.0 | not released | release 1.1's function on an outline 9.4% smaller; RTL frozen at 5bef7d5 | `make signoff` in this tree |
+| 2.0 | 3cbd1f5 | release 1.1's function on an outline 9.4% smaller; RTL frozen at 5bef7d5, layout of the second pass (runs/18-release-2.0-second-pass.rst, runs/19-release-2.0.rst) | `make signoff` at 3cbd1f5, then `signoff run signoff/drumlin_rast.toml --release` |
 
 A sign-off run at an old commit compares today's locked limits, not those of
 its time: the lock now holds the 1.1 testbench and goals on die area and
@@ -148,8 +150,8 @@ summary line.
 On a clean clone of commit 1f30a43 with an empty `HOME`, `.ci/run` passed 5
 of 5 steps in 931 s (15.5 minutes; ci-model 7 s, ci-function 352 s, ci-flow
 844 s, ci-targets 43 s, ci-early 88 s), run at a lower priority beside a
-detailed route at 8 threads. Alone, the run of commit 4f79469 took 631 s and
-the landing run of commit e27f5e0 727 s.
+detailed route at 8 threads. Alone, the run of commit 4f79469 took 631 s,
+the landing run of commit e27f5e0 727 s and that of commit 3cbd1f5 828 s.
 
 ## Other targets
 
@@ -192,12 +194,6 @@ surviving config_ring mutant (about 12 s each, Verilator).
 
 ## Open items
 
-- Release 2.0's release run failed: `signoff run --release` at 0339127
-  failed the fault `scan_chain_skips_flop` (5 of 6 faults; the check caught
-  the broken chain, but as chain 0, since the fault's entry named the scan
-  stage's chain list and the tree stage orders the chains again). The entry
-  now names `build/flow/cts/chains.txt`; the release run has to be made
-  again, and the releases table has no commit for 2.0.
 - Hold at FF is met by 4.0 ps, on a lane-to-crossbar path
   (`g_lane[0].u_cell_lane.upd_area[15]` to `u_bank_xbar.entry_area[591]`);
   the ECO repairs hold to a 4 ps margin on its own extraction.
