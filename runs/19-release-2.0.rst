@@ -81,7 +81,6 @@ Sign-off
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  lvs          7 of 7 items passed
    PASS  slack        42 of 42 items passed
    PASS  power        4 of 4 items passed
@@ -139,7 +138,6 @@ entry and records; ``make -n signoff`` listed no flow stage. ``signoff run
 signoff/drumlin_rast.toml -j 8 --release --out build/signoff/release``
 (15:19 to 15:49 UTC) passed::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 0 s
    PASS  faults       6 of 6 items passed, 381 s
            pass scan_chain_skips_flop: the command exited with 2 and printed 'FAIL chain 5 '
