@@ -4,6 +4,7 @@ drumlin_rast,bench_lanes,3
 drumlin_rast,bench_steady_end_ns,19573
 drumlin_rast,bench_steady_start_ns,2453
 drumlin_rast,bench_sweep_cycles,1024
+drumlin_rast,bench_sweep_period,1028
 drumlin_rast,bench_updates_per_cycle,1.493
 drumlin_rast,cell_area_um2,11800.9
 drumlin_rast,core_area_um2,41852.8

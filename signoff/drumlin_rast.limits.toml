@@ -110,9 +110,16 @@ figure = "update_rate_share"
 value = "bench_updates_per_cycle * 2.0 / bench_lanes"
 min = 0.9
 
-# One tile is swept every 1,024 cycles.
+# The 256 words of each tile of the workload take 1,024 cycles.
 [[goal]]
 figure = "bench_sweep_cycles"
+max = 1024
+
+# One tile is swept every 1,024 cycles: the longest period of back-to-back
+# tiles whose sweep is the only limit (the testbench's directed run prints
+# FIGURE sweep_period).
+[[goal]]
+figure = "bench_sweep_period"
 max = 1024
 
 # Release 2.0, the compact derivative: the outline that 56% utilization

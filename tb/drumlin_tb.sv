@@ -121,6 +121,7 @@ module drumlin_tb;
   real    first_acc_ns [MAX_TILES];
   longint first_out [MAX_TILES];
   longint group15_out [MAX_TILES];
+  longint stall_mark [MAX_TILES];
   int     match_mask [MAX_TILES];
   bit     tile_done [MAX_TILES];
   bit     tile_lost [MAX_TILES];
@@ -151,6 +152,15 @@ module drumlin_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // last cycle with gray_ready low, for the sweep period
+  longint last_stall_cycle;
+
+  always @(posedge clk) begin
+    if (gray_ready !== 1'b1) begin
+      last_stall_cycle <= cycle;
+    end
   end
 
   // Reporting
@@ -289,6 +299,7 @@ module drumlin_tb;
           sb_mask = (1 << count) - 1;
           sb_bad_words = 0;
           first_out[t] = cycle;
+          stall_mark[t] = last_stall_cycle;
           for (int c = 0; c < 8; c++) begin
             sb_first_bad_word[c] = -1;
           end
@@ -790,6 +801,45 @@ module drumlin_tb;
     return int'(group15_out[t] - first_out[t] + 64);
   endfunction
 
+  // Tile t follows tile t - 1 at the sweep's own rate when all its records were
+  // taken before the first word of t - 1, it is light enough to be summed while
+  // t - 1 is swept, and gray_ready stayed high. The period is then the time from
+  // the first word of t - 1 to that of t, and 0 is returned otherwise.
+  function automatic int sweep_period_of(input int t);
+    if (t < 1 || !tile_done[t - 1] || !tile_done[t] || tile_lost[t - 1] || tile_lost[t]) begin
+      return 0;
+    end
+    if (first_out[t - 1] <= 0 || first_out[t] <= first_out[t - 1] || end_acc[t] <= 0 || end_acc[t] > first_out[t - 1]) begin
+      return 0;
+    end
+    if (tile_updates(t) > 200 || tile_rec_count(t) > 64 || stall_mark[t] >= first_out[t - 1]) begin
+      return 0;
+    end
+    return int'(first_out[t] - first_out[t - 1]);
+  endfunction
+
+  // One tile is swept every 1,024 cycles: FIGURE sweep_period is the longest
+  // period of the back-to-back tiles of the run.
+  task automatic report_sweep_period();
+    int period;
+    int pairs;
+    period = 0;
+    pairs = 0;
+    for (int t = 1; t < n_tiles; t++) begin
+      if (sweep_period_of(t) > 0) begin
+        pairs++;
+        if (sweep_period_of(t) > period) begin
+          period = sweep_period_of(t);
+        end
+      end
+    end
+    $display("sweep period: %0d back-to-back tile pairs, longest %0d cycles", pairs, period);
+    if (pairs < 4) begin
+      fail($sformatf("only %0d back-to-back tile pairs to measure the sweep period", pairs));
+    end
+    $display("FIGURE sweep_period %0d", period);
+  endtask
+
   task automatic run_workload();
     longint updates;
     real rate;
@@ -941,6 +991,7 @@ module drumlin_tb;
     // for every clock gate to close before the capture.
     send_tag(15);
     wait_drained(20000, "wrap in the last row group");
+    report_sweep_period();
     repeat (2000) @(posedge clk);
     check_status("wrap in the last row group, then idle");
     core_reset_alone("core reset after the last tile");
@@ -1605,6 +1656,7 @@ module drumlin_tb;
       first_acc_ns[t] = 0.0;
       first_out[t] = 0;
       group15_out[t] = 0;
+      stall_mark[t] = 0;
       match_mask[t] = 0;
       tile_done[t] = 1'b0;
       tile_lost[t] = 1'b0;
@@ -1612,6 +1664,7 @@ module drumlin_tb;
     for (int u = 0; u < MAX_UPDATES; u++) begin
       cfg_update_at[u] = 0;
     end
+    last_stall_cycle = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));

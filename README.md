@@ -64,6 +64,7 @@ buffer feeding a group of leaves, which brought bank 3 from 21.7 to 16.7 ps.
 | Whole-clock spread, insertion at SS | 61.0 ps, up to 434.0 ps | 84.1 ps, up to 475.6 ps | 90.9 ps | 100 ps, 500 ps |
 | Error registers at SS | at most 2.9 ps | at most 3.0 ps | 2.9 ps | 5 ps |
 | Scan | 13,718 flops in 8 chains (1,840 to 1,841 and 835), 14 out (synchronizers) | 270 flops out of the chains | all | every flop but the synchronizers |
+| Sweep period of back-to-back tiles (`bench_sweep_period`, locked bench, directed run) | 1,028 cycles (RTL of 5bef7d5) | same RTL | not measured | at most 1,024 cycles |
 | Router violations, overflow | 0, 0 (DRC and LVS pass at sign-off) | 0, 0 | 0, 0 | 0 |
 | Detailed route | 87 minutes | 108 minutes (beside a second run) | | |
 
@@ -194,6 +195,12 @@ surviving config_ring mutant (about 12 s each, Verilator).
 
 ## Open items
 
+- The sweep period misses its goal: back-to-back tiles leave every 1,028
+  cycles against 1,024 (`bench_sweep_period`, from the locked bench's
+  directed run with `signoff run --only design,bench` on the RTL of
+  5bef7d5). A sweep starts only once the previous one has ended, and then
+  primes for three cycles before its first pixel. The row stands in
+  `signoff/pending`.
 - Hold at FF is met by 4.0 ps, on a lane-to-crossbar path
   (`g_lane[0].u_cell_lane.upd_area[15]` to `u_bank_xbar.entry_area[591]`);
   the ECO repairs hold to a 4 ps margin on its own extraction.
