@@ -236,15 +236,19 @@ means that the block meets hold with no delay outside.
      - none
      - 1.0 ns to the synchronizer, no hold check
      - 1.0 ns to the synchronizer, no hold check
-   * - ``test_mode``, ``scan_en``
+   * - ``scan_en``
+     - ``clk``
+     - held low, untimed
+     - 4.0 ns, setup and hold, into the registers of both clocks
+   * - ``test_mode``
      - none
      - held low
      - held high
 
 In the block's constraints each input is driven by a ``BUFx2_ASAP7_75t_R`` and
-each output is loaded with 10 fF. Because ``test_mode`` and ``scan_en`` are
-constant in each mode, neither mode times a change of them, and the tester
-must change them with margin, for example with the clocks stopped.
+each output is loaded with 10 fF. Because ``test_mode`` is constant in each
+mode, neither mode times a change of it, and the tester must change it with
+margin, for example with the clocks stopped.
 
 The timing models describe functional mode at SS, TT and FF. Each was written
 with the block's extracted parasitics and an ideal driver at the inputs,
@@ -299,7 +303,8 @@ Memory BIST
 BIST runs in functional mode at the core clock, with ``test_mode`` and
 ``scan_en`` low. It is started and read through the register ring only:
 
-1. The core is out of reset, and ``edge_ready`` is high.
+1. The core is out of reset, ``edge_ready`` is high and ``BIST_REFUSED`` is
+   clear, which takes a core reset after a refusal.
 2. The record stream stops at a tile boundary, because BIST is refused while
    a tile is open, and ``gray_ready`` stays high so that the core can drain.
 3. The host shifts in the configuration that is to stay in force, with
@@ -313,8 +318,11 @@ BIST runs in functional mode at the core clock, with ``test_mode`` and
    of 256 cycles), about 540 ``ring_clk`` periods. ``edge_ready`` then rises
    again.
 5. The host captures and reads the status, and reads again until
-   ``BIST_DONE`` or ``BIST_REFUSED`` is set. Each set bit of ``BIST_FAIL``
-   names a failing macro:
+   ``BIST_DONE`` or ``BIST_REFUSED`` is set. The first capture comes at least
+   12 ``ring_clk`` periods after the update (4 for the core to take the
+   transfer and 8 for the status to reach the ring), because an earlier one
+   can return the status from before the start. Each set bit of
+   ``BIST_FAIL`` names a failing macro:
 
 .. list-table::
    :header-rows: 1

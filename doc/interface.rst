@@ -293,7 +293,7 @@ start of the row. For each pixel x::
    c  = (S + area[x]) mod 65536, read as a signed 16-bit number
    cc = 4096 if c <= -4096, else clamp(c, 0, 4096)
    v  = cc + e
-   L  = number of i in 1..15 with v >= THRESHOLD_i
+   L  = number of i in 1..15 with v >= THRESHOLD_i    (THRESHOLD_i unsigned)
    e  = clamp(v - NOMINAL[L], -8192, 8191)
    S  = (S + cover[x]) mod 65536
 
@@ -462,8 +462,8 @@ At each rising ``ring_clk`` edge the ring acts on its three control inputs:
      - The holding registers (bits 256 to 0) take the ring register as it was
        before this edge, and a configuration transfer to the core starts.
    * - ``ring_capture``
-     - Bits 255 to 0 take the holding registers, bit 256 takes 0, and bits 287
-       to 257 take the status.
+     - Bits 255 to 0 take the holding registers as they were before this
+       edge, bit 256 takes 0, and bits 287 to 257 take the status.
    * - ``ring_shift``
      - The register shifts toward bit 0, and ``ring_in`` enters at bit 287.
 
@@ -478,14 +478,19 @@ to 7 are the tile buffer, with m = 4 x set + bank, macro 8 holds bits 63 to
 0 of queued records, and macro 9 holds bits 127 to 64. The sticky bits and
 ``TILE_COUNT`` are cleared only by a core reset. ``TILE_COUNT`` counts the
 tiles whose ``gray_last`` word has been transferred, modulo 2\ :sup:`16`.
-``BIST_DONE`` is set at the end of BIST and cleared by a BIST start or a
-core reset. ``BIST_FAIL`` is cleared by a BIST start or a core reset.
+It counts a tile from the ``clk`` cycle after its ``gray_last`` transfer, and
+every flag that the tile sets is set by then. ``BIST_DONE`` is set at the end
+of BIST and cleared by a BIST start or a core reset. ``BIST_FAIL`` is cleared
+by a BIST start or a core reset. A refused start changes neither.
 
 Status reaches the ring through a handshake that repeats all the time, so a
 capture returns the status as it was at some time within the 8 ``ring_clk``
-periods before the capture edge. After a ring reset the status bits read 0
-until the first status transfer from the core, so they stay 0 while ``rst_n``
-holds the core in reset.
+periods before the capture edge. While ``rst_n`` holds the core in reset, a
+capture returns the status from before the reset (0 after a ring reset), and
+from 8 ``ring_clk`` periods after the core leaves reset the rule above holds
+again. After a ring reset the status bits read 0 until the first status
+transfer from the core, which comes within 8 ``ring_clk`` periods after both
+domains are out of reset.
 
 Configuration transfers
 -----------------------
@@ -493,10 +498,11 @@ Configuration transfers
 An update sends the holding registers to the core as held data with a request
 and acknowledge handshake. The core takes a transfer within 4 ``ring_clk``
 periods of the update edge, unless the previous transfer is still in its
-handshake, in which case the new one follows it. A transfer that is cut by a
-reset of either domain is applied whole or not at all. ``BIST_START`` acts
-once: the ring clears it in the holding registers as soon as it launches the
-transfer that carries it, so a later reload does not start BIST again.
+handshake, in which case the new one follows it within 7 ``ring_clk``
+periods of its own update edge. A transfer that is cut by a reset of either
+domain is applied whole or not at all. ``BIST_START`` acts once: the ring
+clears it in the holding registers as soon as it launches the transfer that
+carries it, so a later reload does not start BIST again.
 
 The core holds a transfer as pending, and a later transfer replaces a pending
 one. Nothing changes for a tile that has started. A tile starts when its
@@ -531,7 +537,8 @@ which needs ``gray_ready``. It then tests all ten macros at once with a March
 C- sequence and two data backgrounds (all zeros and alternating ones and
 zeros), writes zero to the eight tile buffer macros, sets ``BIST_DONE`` and
 the fail bits, and raises ``edge_ready`` again. Records transferred before the
-start all reach the output.
+start all reach the output. A start taken while BIST runs is ignored, and its
+configuration becomes pending.
 
 Resets
 ------
@@ -578,8 +585,12 @@ Where requests meet
    * - BIST start and a record transfer at the same ``clk`` edge
      - the record counts as accepted before the start
    * - Core reset during a transfer
-     - the core takes the transfer after the release if the ring still
-       offers it, and otherwise the reload brings the same holding registers
+     - The core takes the transfer after the release if the ring still
+       offers it, and otherwise the reload brings the same holding
+       registers. The ring offers a transfer until 4 ``ring_clk`` periods
+       after the core has taken it. After a core reset that begins in that
+       time the core may take it again, and a BIST start that it carries
+       then runs again.
    * - Updates of one pixel from several edges
      - summed modulo 2\ :sup:`16`, in any order, with the same result
 
@@ -598,8 +609,12 @@ config and bist runs every edge record, gray word and ring word is the same
 and in the same order.
 
 The gray output of a tile can come 16 cycles sooner. With nothing else in the
-pipeline, the first word follows the ``tile_end`` record by 67 cycles instead
-of 83. In the workload and rate runs every gray word is transferred exactly
+pipeline and ``gray_ready`` high, the first word is transferred 57 or 58
+cycles after the transfer of an end record that writes no pixel, and 73 or 74
+cycles after an end record that carries a one-cell edge. An end record writes
+no pixel when it is the empty-tile end record, when it is sent after the
+tile's edges are done, or when setup drops its edge (a horizontal one, for
+example). In the workload and rate runs every gray word is transferred exactly
 16 cycles earlier. Where a tile's output waits for the previous tile, as for
 the first five tiles of the directed run, its words leave in the same cycles
 as in release 1.1. The 256 words of a tile take the same cycles from first to
@@ -623,10 +638,6 @@ empty.
      - Release 1.1
      - Release 2.0
      - Run
-   * - ``tile_end`` transfer to first gray word, pipeline empty
-     - 83 cycles
-     - 67 cycles
-     - directed, config
    * - Gray words of a run
      -
      - each 16 cycles earlier (2,560 and 7,680 words)

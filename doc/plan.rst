@@ -157,14 +157,35 @@ fills one set of four banks of 256 words. For pixel (x, y) the word column is
 With this skew a lane that walks along a row changes bank at every word, and
 the four rows of one sweep group always sit in four different banks at the
 same word column. An edge of slope -1/4 keeps ``y + x/4`` constant and stays
-in one bank. To carry such edges at full rate, each lane has a queue of its
-own at each bank. The bank's arbiter takes from the granted queue every entry
-at its head that hits the same set and word, up to four, into one
-read-modify-write with four pixel adders. The merge ends before an entry
-whose pixel is already in it, because one pixel has one adder; that entry
-starts the next read-modify-write, and forwarding gives it the sum. A shallow
-edge then costs one read-modify-write per word, and four lanes on one bank
-need exactly that bank's rate.
+in one bank. To carry such edges, each lane has a queue of its own at each
+bank. The bank's arbiter takes from the granted queue every entry at its head
+that hits the same set and word, up to four, into one read-modify-write with
+four pixel adders. The merge ends before an entry whose pixel is already in
+it, because one pixel has one adder. That entry starts the next
+read-modify-write, and forwarding gives it the sum.
+
+Such edges therefore run below full rate. The table gives the rate of tiles
+of word-aligned bands of slope -1/4, which put every edge on one bank, and of
+the same bands moved so that they spread over the four banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Bands on one bank
+     - Bands spread over four banks
+     - One bank as a share of ``LANES``/2
+   * - 3
+     - 1.347 updates per cycle
+     - 1.496 updates per cycle
+     - 0.90
+   * - 4
+     - 1.946 updates per cycle
+     - 1.996 updates per cycle
+     - 0.97
+
+On the peak workload (angled line-and-space patterns) the rate stays at 0.99
+of ``LANES``/2 or more, which meets the requirement.
 
 Read-modify-write takes exactly four cycles. The read is issued in cycle 0
 (an even cycle), the read data passes only the forwarding mux and is
