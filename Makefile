@@ -589,3 +589,18 @@ ring-transfer-test-mutant:
 	$(call expect_failure,ring-transfer-mutant,'^FAIL ring_transfer: back-to-back updates and updates in core reset;',python3 tests/ring_transfer.py --mutant --work $(OWN_TESTS)/ring_transfer)
 
 .PHONY: ring-transfer-test ring-transfer-test-mutant
+
+# The three repairs of release 2.0 on 3 and 4 lanes: thresholds kept for a
+# tile's whole sweep, one tile every 1,024 cycles, and no configuration taken
+# from a ring in reset. The test target runs on the RTL of the working tree.
+# The old target runs on the release 2.0 RTL, where every test must fail on
+# both lane counts.
+release-repair-test:
+	python3 tests/release_repair.py --work $(CURDIR)/build/release_repair/rtl
+
+release-repair-test-old: OWN_DIR = $(CURDIR)/build/release_repair/old
+release-repair-test-old:
+	mkdir -p $(OWN_TESTS)
+	$(call expect_failure,release-repair-old,'^FAIL release_repair: thresholds on 3 and 4 lanes. thresholds_full on 3 and 4 lanes. sweep_period on 3 and 4 lanes. ring_reset on 3 and 4 lanes;',python3 tests/release_repair.py --rtl-commit 5bef7d5 --work $(OWN_DIR))
+
+.PHONY: release-repair-test release-repair-test-old

@@ -24,7 +24,8 @@ the ECO that carries it into the signed-off layout.
        sweep reads them, so both tiles come out wrong.
      - serious
      - Edge setup holds the first record of a tile until the sweep has
-       written the last zero of that tile's set.
+       written the last zero of that tile's set and its last pixel has
+       entered the row quantizers.
      - ``test=directed`` (dense tile, then sparse and empty tiles, with
        ``gray_ready`` held low for 2,000 cycles), and an assertion in
        ``bank_rmw`` that no read-modify-write addresses a set the sweep owns

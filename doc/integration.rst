@@ -158,8 +158,8 @@ Resets
 active low. Each is asserted asynchronously and released through a two-flop
 synchronizer on its clock, and its domain leaves reset at the third rising
 edge after the release. The other flops have a synchronous reset or none.
-While ``test_mode`` is high, both synchronizer outputs are forced to the
-released state, and the two reset pins have no effect.
+While ``test_mode`` is high, the reset synchronizers' outputs are forced to
+the released state, and the two reset pins have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,9 @@ A core reset alone therefore keeps the configuration, because the core reloads
 it from the ring. A ring reset alone leaves the core on its old configuration
 while the ring holds the defaults, until the next update. At power-up we
 assert both. They may be released in either order, since the core waits for
-the ring. The bound on the rise of ``edge_ready`` is in the interface
+the ring: the ring's reset also reaches the core through a synchronizer of its
+own, and the core takes no transfer until two ``clk`` edges after the ring
+has left reset. The bound on the rise of ``edge_ready`` is in the interface
 document, section Resets.
 
 Port timing
@@ -347,8 +349,8 @@ of the BIST netlist check (runs/08-bist-netlist.rst).
 Scan
 ----
 
-All flops are scan flops, except the two reset synchronizers and both stages
-of the five clock-domain synchronizers. They are stitched into eight chains,
+All flops are scan flops, except the three reset synchronizers and both
+stages of the five clock-domain synchronizers. They are stitched into eight chains,
 from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks:
 
 .. list-table::

@@ -508,7 +508,8 @@ The core holds a transfer as pending, and a later transfer replaces a pending
 one. Nothing changes for a tile that has started. A tile starts when its
 first record leaves the edge queue and the tile's set is free. Tile k after a
 core reset uses set k mod 2, and a set is free once the sweep of the previous
-tile on it has written its last zero. At the start of a tile the pending
+tile on it has written its last zero and its last pixel has taken that
+tile's thresholds. At the start of a tile the pending
 configuration, if there is one, becomes active: ``DOSE_SCALE`` weights every
 edge of that tile, and the thresholds are kept with the tile's set for its
 sweep. Each tile therefore uses one configuration as a whole, and the first
@@ -564,7 +565,10 @@ reset values and leaves the core, its configuration and any tile in flight
 alone. The ring takes shift, capture and update from the third rising
 ``ring_clk`` edge after ``ring_rst_n`` rises; the first two edges are
 ignored. If the core is waiting for a reload, the ring answers it after its
-reset, with the reset values of the holding registers.
+reset, with the reset values of the holding registers. The core takes no
+transfer while the ring is in reset, whatever state the ring's flops power up
+in, so after power-up ``edge_ready`` stays low until the ring has left reset
+and answered the reload.
 
 Where requests meet
 -------------------

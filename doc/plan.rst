@@ -199,9 +199,11 @@ Tile barriers
 -------------
 
 Tile k after a core reset uses set k mod 2. Edge setup holds the first record
-of a tile until the sweep has written its last zero into that set, so no tile
-ever adds into a set that the sweep owns. At that moment a pending
-configuration becomes active for the tile.
+of a tile until the sweep has written its last zero into that set and the
+set's last pixel has entered the row quantizers, so no tile ever adds into a
+set that the sweep owns. At that moment a pending configuration becomes
+active for the tile and replaces the set's thresholds, which the previous
+tile's last pixels no longer need.
 
 The tile end travels behind the last edge of a tile. A record that setup
 drops still passes its ``tile_end`` flag on as a bare token, and the
@@ -212,7 +214,13 @@ keep flowing meanwhile.
 
 The sweep reads each word of the finished set once, writes zero to it in the
 bank's next write slot and passes the four pixels on, so the set is clear
-when the next tile starts on it.
+when the next tile starts on it. Each word column is read four cycles before
+its pixels go out, while the previous column is handed out. The last column
+of a tile has no column after it, so when the other set is finished by then,
+the sweep reads that set's first column in the free read slot and its first
+pixel follows the last pixel of the tile. Back-to-back tiles therefore leave
+every 1,024 cycles. Each pixel carries its set with it, and the row
+quantizers take the thresholds of that set as the pixel enters.
 
 Configuration
 -------------
@@ -220,8 +228,11 @@ Configuration
 Configuration crosses from the ring to the core as held data qualified by a
 synchronized four-phase request and acknowledge. The ring's transfer register
 has no reset, so a transfer that a reset cuts is taken whole or not at all.
-Status and the reload request cross back the same way, and nothing else
-crosses. A transfer is held in the core as pending and takes effect at the
+Status and the reload request cross back the same way. The ring's
+synchronized reset also clears a reset synchronizer on ``clk``, and while it
+is asserted the core answers neither handshake. A request flop that powers up
+high in a ring held in reset, before any ``ring_clk`` edge, is therefore
+never taken. Nothing else crosses. A transfer is held in the core as pending and takes effect at the
 next tile start, so a tile never mixes two dose scales or two sets of
 thresholds.
 
@@ -229,7 +240,9 @@ Resets and modes
 ----------------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-through a two-flop reset synchronizer in their own domain. Every other flop
+through a two-flop reset synchronizer in their own domain. A third one on
+``clk`` brings the ring's reset into the core, released two ``clk`` edges
+after the ring has left reset. Every other flop
 has a synchronous reset or none, because no ASAP7 scan flop has an
 asynchronous reset. ``edge_ready`` and ``gray_valid`` are gated by the
 synchronized core reset, which asserts at once.
@@ -574,7 +587,7 @@ Scan
 Every flop is replaced by its scan twin before placement, so placed timing
 includes the scan mux. After placement the flops are stitched into eight
 chains: seven on ``clk`` and one on ``ring_clk``, none mixing clock domains.
-The two reset synchronizers and both stages of every clock-domain
+The three reset synchronizers and both stages of every clock-domain
 synchronizer stay out of the chains, so no chain ends on a synchronizer's
 first stage and no shift path crosses a domain.
 

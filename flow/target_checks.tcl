@@ -478,7 +478,9 @@ proc check_pin_sides {block} {
 }
 
 # Scan flops
-# The reset synchronizers are found by their instances in the top module's RTL.
+# The reset synchronizers, one for each reset pin and one that brings the
+# ring's reset into the core, are found by their instances in the top
+# module's RTL.
 proc reset_scopes {block} {
   set path [file join $::repository rtl [$block getName].sv]
   if {[catch {open $path} file]} {
@@ -487,8 +489,8 @@ proc reset_scopes {block} {
   set text [read $file]
   close $file
   set scopes [lmap {match name} [regexp -all -inline {\mreset_sync\s+(\w+)\s*\(} $text] {set name}]
-  if {[llength $scopes] != 2} {
-    error "$path instantiates reset_sync [llength $scopes] times, not twice"
+  if {[llength $scopes] != 3} {
+    error "$path instantiates reset_sync [llength $scopes] times, not three times"
   }
   return $scopes
 }

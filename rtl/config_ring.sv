@@ -4,7 +4,9 @@
 // as held data with a four-phase request and acknowledge. The core side keeps
 // the received transfer as pending until edge setup takes it at a tile start,
 // and keeps the status that a capture returns, sent to the ring by a second
-// handshake that repeats all the time.
+// handshake that repeats all the time. The core side answers neither
+// handshake while the ring is in reset, so it never takes a request that a
+// ring held in reset has not yet cleared.
 module config_ring
   import drumlin_pkg::*;
 (
@@ -18,6 +20,7 @@ module config_ring
 
   input  logic         clk,
   input  logic         rst,
+  input  logic         ring_down,
   input  logic         scan_en,
   output logic         cfg_pending,
   output logic [15:0]  cfg_dose_scale,
@@ -190,14 +193,14 @@ module config_ring
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || ring_down) begin
       transfer_ack <= 1'b0;
     end else begin
       transfer_ack <= req_seen;
     end
   end
 
-  assign transfer_take = req_seen & ~transfer_ack & ~rst;
+  assign transfer_take = req_seen & ~transfer_ack & ~rst & ~ring_down;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,7 +282,7 @@ module config_ring
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || ring_down) begin
       status_req <= 1'b0;
     end else if (!status_req && !status_ack_seen) begin
       status_req <= 1'b1;

@@ -33,6 +33,8 @@ module drumlin_rast
   logic rst;
   logic ring_ready_n;
   logic ring_rst;
+  logic ring_up_n;
+  logic ring_down;
 
   reset_sync u_core_reset (
     .clk       (clk),
@@ -48,8 +50,19 @@ module drumlin_rast
     .rst_n_out (ring_ready_n)
   );
 
+  // The ring's reset as the core sees it: asserted with the ring's, and
+  // released two clk edges after the ring has left reset, by which time the
+  // ring's cleared transfer request has passed the core's synchronizer.
+  reset_sync u_ring_reset_core (
+    .clk       (clk),
+    .arst_n    (ring_ready_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_up_n)
+  );
+
   assign rst = ~core_rst_n;
   assign ring_rst = ~ring_ready_n;
+  assign ring_down = ~ring_up_n;
 
   // Scan chains are stitched after synthesis.
   assign scan_out = 8'd0;
@@ -81,6 +94,7 @@ module drumlin_rast
     .ring_out       (ring_out),
     .clk            (clk),
     .rst            (rst),
+    .ring_down      (ring_down),
     .scan_en        (scan_en),
     .cfg_pending    (cfg_pending),
     .cfg_dose_scale (cfg_dose_scale),

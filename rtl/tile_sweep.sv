@@ -2,7 +2,10 @@
 // banks are read in one read phase, one row each, and the bank engines write
 // zero back. The four words are then handed out one pixel a cycle to the four
 // row quantizers while the next column is read, so one set takes 1,024 cycles.
-// Sets are swept in tile order and are free again after their last zero.
+// Sets are swept in tile order. The next set's first column is read in the
+// slot of the last column, which reads nothing, so back-to-back tiles follow
+// each other every 1,024 cycles. Each pixel carries its set to the quantizers,
+// and a set is free again once its last pixel has taken the set's thresholds.
 module tile_sweep (
   input  logic                clk,
   input  logic                rst,
@@ -53,6 +56,7 @@ module tile_sweep (
 
   logic         busy;
   logic         running;
+  logic         queued;
   logic [1:0]   prime;
   logic [9:0]   position;
   logic [3:0]   column;
@@ -60,10 +64,15 @@ module tile_sweep (
   logic         chunk_start;
   logic         advance;
   logic         start;
+  logic         follow;
+  logic         last_pixel;
   logic         read_next;
   logic [7:0]   read_word;
   logic         last_read;
   logic [2:0]   zero_delay;
+  logic         zero_set;
+  logic         px_set;
+  logic         px_last;
 
   logic [3:0][31:0] bank_pixel;
 
@@ -104,7 +113,8 @@ module tile_sweep (
     end
   end
 
-  assign thresholds = set_thresholds[current_set];
+  // thresholds of the set of the pixel entering the quantizers
+  assign thresholds = set_thresholds[px_set];
 
   // stream position
   assign column = position[5:2];
@@ -114,15 +124,23 @@ module tile_sweep (
   assign chunk_start = (pixel == 2'd0) && (column[1:0] == 2'd0);
   assign advance = running && (!chunk_start || (pack_ready && !phase));
   assign read_next = advance && (pixel == 2'd0) && (position[9:2] != 8'd255);
-  assign read_word = start ? 8'd0 : position[9:2] + 8'd1;
   assign last_read = read_next && (position[9:2] == 8'd254);
+  assign last_pixel = advance && (position == 10'd1023);
 
-  // The first word column is read right at the start. Its data is in the bank
-  // engines' sweep registers three cycles later, when the stream begins.
+  // A set that is pending when the last column begins is read in that
+  // column's read slot. Its word 0 wraps from position[9:2] + 1.
+  assign follow = advance && (position == 10'd1020) && pending[next_set];
+  assign read_word = start ? 8'd0 : position[9:2] + 8'd1;
+
+  // From idle, the first word column is read right at the start. Its data is
+  // in the bank engines' sweep registers three cycles later, when the stream
+  // begins. A following set keeps the stream running across the wrap of the
+  // position and takes over as the current set there.
   always_ff @(posedge gclk) begin
     if (rst) begin
       busy <= 1'b0;
       running <= 1'b0;
+      queued <= 1'b0;
       prime <= 2'd0;
       next_set <= 1'b0;
       current_set <= 1'b0;
@@ -131,20 +149,27 @@ module tile_sweep (
       for (int s = 0; s < 2; s++) begin
         if (tile_done && (tile_done_set == 1'(s))) begin
           pending[s] <= 1'b1;
-        end else if (start && (next_set == 1'(s))) begin
+        end else if ((start || follow) && (next_set == 1'(s))) begin
           pending[s] <= 1'b0;
         end
+      end
+      if (start || follow) begin
+        next_set <= ~next_set;
       end
       if (start) begin
         busy <= 1'b1;
         current_set <= next_set;
-        next_set <= ~next_set;
         prime <= 2'd3;
       end else if (prime != 2'd0) begin
         prime <= prime - 2'd1;
         running <= prime == 2'd1;
-      end else if (advance) begin
-        if (position == 10'd1023) begin
+      end else if (follow) begin
+        queued <= 1'b1;
+      end else if (last_pixel) begin
+        queued <= 1'b0;
+        if (queued) begin
+          current_set <= ~current_set;
+        end else begin
           busy <= 1'b0;
           running <= 1'b0;
         end
@@ -176,19 +201,19 @@ module tile_sweep (
     if (rst) begin
       sw_valid <= 1'b0;
     end else begin
-      sw_valid <= start | read_next;
+      sw_valid <= start | follow | read_next;
     end
   end
 
   clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (start | read_next),
+    .enable  (start | follow | read_next),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    sw_set <= start ? next_set : current_set;
+    sw_set <= (start || follow) ? next_set : current_set;
     for (int b = 0; b < 4; b++) begin
       logic [1:0] row;
       row = 2'(b) - read_word[1:0];
@@ -196,23 +221,30 @@ module tile_sweep (
     end
   end
 
-  // The last zero is written three cycles after its read was sent out.
+  // The last zero is written three cycles after its read was sent out, and
+  // the bank engines may then take updates of the set again. A new tile may
+  // start on the set only once its last pixel has entered the quantizers,
+  // because the tile's thresholds change at its start.
   always_ff @(posedge gclk) begin
     if (rst) begin
       zero_delay <= 3'd0;
+      zero_set <= 1'b0;
       set_free <= 2'b11;
       sweep_owns <= 2'b00;
     end else begin
       zero_delay <= {zero_delay[1:0], last_read};
+      if (last_read) begin
+        zero_set <= current_set;
+      end
       for (int s = 0; s < 2; s++) begin
         if (tile_start && (tile_set == 1'(s))) begin
           set_free[s] <= 1'b0;
-        end else if (zero_delay[2] && (current_set == 1'(s))) begin
+        end else if (px_valid && px_last && (px_set == 1'(s))) begin
           set_free[s] <= 1'b1;
         end
         if (tile_done && (tile_done_set == 1'(s))) begin
           sweep_owns[s] <= 1'b1;
-        end else if (zero_delay[2] && (current_set == 1'(s))) begin
+        end else if (zero_delay[2] && (zero_set == 1'(s))) begin
           sweep_owns[s] <= 1'b0;
         end
       end
@@ -230,9 +262,11 @@ module tile_sweep (
     if (rst) begin
       px_valid <= 1'b0;
       px_row_start <= 1'b0;
+      px_last <= 1'b0;
     end else begin
       px_valid <= advance;
       px_row_start <= advance && (column == 4'd0) && (pixel == 2'd0);
+      px_last <= last_pixel;
     end
   end
 
@@ -244,6 +278,7 @@ module tile_sweep (
   );
 
   always_ff @(posedge pixel_clk) begin
+    px_set <= current_set;
     for (int j = 0; j < 4; j++) begin
       logic [1:0] bank;
       bank = 2'(j) + column[1:0];

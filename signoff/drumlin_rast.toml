@@ -38,6 +38,14 @@ model = ["tb/models/fakeram_256x64.v"]
 top = "ring_transfer_tb"
 files = ["tests/ring_transfer_tb.sv"]
 
+# The three repairs of release 2.0 at the ports: a tile keeps its thresholds
+# for its whole sweep, back-to-back tiles leave every 1,024 cycles, and the
+# core takes no configuration from a ring that is still in reset. With no
+# plusarg the bench runs all four of its tests.
+[[extra_bench]]
+top = "release_repair_tb"
+files = ["tests/release_repair_tb.sv"]
+
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
@@ -66,6 +74,15 @@ from = ["rst_n", "ring_rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring_reset.stage1", "u_ring_reset.stage2"]
 modes = ["shift"]
 reason = "in shift each reset pin reaches only its own two-flop synchronizer, outside the scan chains, whose output test_mode releases"
+
+# The ring's synchronized reset also clears a reset synchronizer on clk,
+# which keeps the core from answering the ring's handshakes while the ring is
+# in reset.
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.stage2"]
+to = ["u_ring_reset_core.stage1", "u_ring_reset_core.stage2"]
+reason = "the ring's reset asserts into the core at once and is released through a two-flop synchronizer on clk"
 
 [[crossing]]
 scheme = "synchroniser"

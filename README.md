@@ -64,7 +64,7 @@ buffer feeding a group of leaves, which brought bank 3 from 21.7 to 16.7 ps.
 | Whole-clock spread, insertion at SS | 61.0 ps, up to 434.0 ps | 84.1 ps, up to 475.6 ps | 90.9 ps | 100 ps, 500 ps |
 | Error registers at SS | at most 2.9 ps | at most 3.0 ps | 2.9 ps | 5 ps |
 | Scan | 13,718 flops in 8 chains (1,840 to 1,841 and 835), 14 out (synchronizers) | 270 flops out of the chains | all | every flop but the synchronizers |
-| Sweep period of back-to-back tiles (`bench_sweep_period`, locked bench, directed run) | 1,028 cycles (RTL of 5bef7d5) | same RTL | not measured | at most 1,024 cycles |
+| Sweep period of back-to-back tiles (`bench_sweep_period`, locked bench, directed run) | 1,028 cycles (RTL of 5bef7d5); 1,024 on the repaired RTL | same RTL | not measured | at most 1,024 cycles |
 | Router violations, overflow | 0, 0 (DRC and LVS pass at sign-off) | 0, 0 | 0, 0 | 0 |
 | Detailed route | 87 minutes | 108 minutes (beside a second run) | | |
 
@@ -195,12 +195,14 @@ surviving config_ring mutant (about 12 s each, Verilator).
 
 ## Open items
 
-- The sweep period misses its goal: back-to-back tiles leave every 1,028
-  cycles against 1,024 (`bench_sweep_period`, from the locked bench's
-  directed run with `signoff run --only design,bench` on the RTL of
-  5bef7d5). A sweep starts only once the previous one has ended, and then
-  primes for three cycles before its first pixel. The row stands in
-  `signoff/pending`.
+- The RTL carries three repairs that the layout does not have yet: a tile
+  keeps its thresholds until its last pixel has entered the quantizers,
+  back-to-back tiles are swept every 1,024 cycles (`bench_sweep_period`
+  1,024 in `signoff run --only lock,design,bench,mutants,coverage` on this
+  RTL, against 1,028 on the RTL of 5bef7d5), and the core takes no
+  configuration from a ring in reset. The layout and sign-off figures in
+  this README are those of the RTL of 5bef7d5 until the repaired design is
+  laid out and signed off.
 - Hold at FF is met by 4.0 ps, on a lane-to-crossbar path
   (`g_lane[0].u_cell_lane.upd_area[15]` to `u_bank_xbar.entry_area[591]`);
   the ECO repairs hold to a 4 ps margin on its own extraction.
