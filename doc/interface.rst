@@ -604,9 +604,11 @@ Release 2.0
 Release 2.0 has the ports, registers, rules and data of release 1.1, and the
 locked testbench passes on it in every run. Its edge setup pipeline is 16
 cycles shorter, because the slope divider takes 16 advances instead of 32
-(plan, Slope divider). In our runs that is the only difference seen at the
-ports. We measured it with ``make port-timing``, which runs the locked
-testbench on the RTL of both releases (6c02077 and 5bef7d5) in Verilator,
+(plan, Slope divider), and back-to-back tiles are swept every 1,024 cycles
+instead of 1,028 (plan, Tile barriers). In our runs those are the only
+differences seen at the ports. We measured them with ``make port-timing``,
+which runs the locked testbench on the RTL of both releases (6c02077 and
+c777590) in Verilator,
 records every transfer and every change of ``edge_ready`` and ``gray_valid``,
 and compares the two records run by run. In the workload, rate, directed,
 config and bist runs every edge record, gray word and ring word is the same
@@ -619,10 +621,11 @@ cycles after an end record that carries a one-cell edge. An end record writes
 no pixel when it is the empty-tile end record, when it is sent after the
 tile's edges are done, or when setup drops its edge (a horizontal one, for
 example). In the workload and rate runs every gray word is transferred exactly
-16 cycles earlier. Where a tile's output waits for the previous tile, as for
-the first five tiles of the directed run, its words leave in the same cycles
-as in release 1.1. The 256 words of a tile take the same cycles from first to
-last.
+16 cycles earlier. Where a tile's output waits for the sweep of the previous
+tile, as in the directed run, its words leave sooner, up to 2,018 cycles in
+that run and never later. The 256 words of a tile take the same cycles from
+first to last, except in one tile of the directed run, where they take 6
+cycles fewer.
 
 ``edge_ready`` goes low sooner under back-pressure. While edge setup waits at
 a tile barrier, the records that it has taken from the edge queue stay in its
@@ -646,9 +649,13 @@ empty.
      -
      - each 16 cycles earlier (2,560 and 7,680 words)
      - workload, rate
+   * - Period of back-to-back tiles (``FIGURE sweep_period``)
+     - 1,028 cycles
+     - 1,024 cycles
+     - directed
    * - First gray word to last of a tile
      -
-     - unchanged in every tile
+     - unchanged in every tile but one, which is 6 cycles shorter
      - workload, rate, directed, config, bist
    * - Records taken before ``edge_ready`` first stays low
      - 354, at cycle 1,037

@@ -195,7 +195,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", help="folder for the two builds and their runs")
     parser.add_argument("--old", default="6c02077", help="commit of release 1.1's RTL")
-    parser.add_argument("--new", default="5bef7d5", help="commit of release 2.0's RTL")
+    parser.add_argument("--new", default="c777590", help="commit of release 2.0's RTL")
     parser.add_argument("--tests", nargs="*", help="plusargs of the runs, for example '+test=directed'; default the bench's list")
     parser.add_argument("--compare", nargs=2, metavar="TRACE", help="compare two traces of one run and simulate nothing")
     parser.add_argument("--jobs", type=int, default=4)
