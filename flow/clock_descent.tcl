@@ -5,11 +5,17 @@
 # 15 ps after the bank's median, and leaves already on the slowest size
 # came first. Here the driver of a leaf and the buffer that feeds it, where
 # that buffer feeds only leaves of the same region, may take any buffer
-# size. Each step takes the region's earliest and latest registers, times
-# every size of the cells above them with the other cells as they stand,
-# and keeps the one change that narrows the region most. It stops when the
-# region is within descent_target, or no change narrows it by
-# descent_step, or after descent_steps changes.
+# size. Each step takes the registers within descent_band of the region's
+# earliest or latest arrival, times every size of the cells above them with
+# the other cells as they stand, and keeps the one change that narrows the
+# region most. When none narrows it by descent_step, a change that does not
+# widen it and leaves fewer registers within the two bands is kept instead,
+# so that a group of leaves of several feeds at one end is moved a leaf or
+# a feed at a time. In the repair pass of 2.0 bank 3 stopped at 19.0 ps on
+# its first step without that: about ten leaves of three feeds lay within
+# 1 ps of its earliest arrival. The descent stops when the region is within
+# descent_target, when no change does either, or after descent_steps
+# changes.
 #
 # Needs: the database, extracted wires at both corners, the func SDC loaded
 # and flow/clock_trim.tcl sourced (trim_leaves, trim_span, trim_slew_ok,
@@ -23,7 +29,8 @@
 # 18.9 ps on the bound's measure.
 set descent_target 18.0
 set descent_step 0.2
-set descent_steps 40
+set descent_steps 60
+set descent_band 1.0
 # BUFx2 and BUFx3 are tried too: a leaf of two registers, or a feed of one
 # or two leaves, can take them under the slew limit, which is checked at
 # each size.
@@ -99,19 +106,32 @@ proc descent_slew_ok {inst pins} {
   return 1
 }
 
-proc descent_extremes {pins} {
-  set early ""
-  set late ""
-  foreach pin $pins {
-    set time [trim_arrival $pin]
-    if {$early eq "" || $time < [lindex $early 0]} {
-      set early [list $time $pin]
-    }
-    if {$late eq "" || $time > [lindex $late 0]} {
-      set late [list $time $pin]
+# Spread, the number of registers within descent_band of either end, and
+# the two ends
+proc descent_state {pins} {
+  global descent_band
+  set times [lmap pin $pins {trim_arrival $pin}]
+  set early [tcl::mathfunc::min {*}$times]
+  set late [tcl::mathfunc::max {*}$times]
+  set crowd 0
+  foreach time $times {
+    if {$time <= $early + $descent_band || $time >= $late - $descent_band} {
+      incr crowd
     }
   }
-  return [list $early $late]
+  return [list [expr {$late - $early}] $crowd $early $late]
+}
+
+proc descent_ends {pins early late} {
+  global descent_band
+  set ends {}
+  foreach pin $pins {
+    set time [trim_arrival $pin]
+    if {$time <= $early + $descent_band || $time >= $late - $descent_band} {
+      lappend ends $pin
+    }
+  }
+  return $ends
 }
 
 # Trims one region; returns the number of cells resized.
@@ -129,13 +149,12 @@ proc descent_region {label prefix clock} {
   dict for {cell pins} $below {
     dict set original $cell [[[$block findInst $cell] getMaster] getName]
   }
-  lassign [trim_span $all] start_early start_late
-  set spread [expr {$start_late - $start_early}]
+  lassign [descent_state $all] spread crowd start_early start_late
   for {set step 0} {$step < $descent_steps && $spread > $descent_target} {incr step} {
-    lassign [descent_extremes $all] early late
+    lassign [descent_state $all] spread crowd early late
     set candidates {}
-    foreach extreme [list $early $late] {
-      set name [get_full_name [lindex $extreme 1]]
+    foreach pin [descent_ends $all $early $late] {
+      set name [get_full_name $pin]
       if {[dict exists $above $name]} {
         foreach cell [dict get $above $name] {
           if {$cell ni $candidates} {
@@ -144,8 +163,12 @@ proc descent_region {label prefix clock} {
         }
       }
     }
-    set best_spread $spread
+
+    # narrowing first, then thinning an end without widening
+    set best_spread [expr {$spread - $descent_step}]
     set best ""
+    set thin_crowd $crowd
+    set thin ""
     foreach cell $candidates {
       set inst [$block findInst $cell]
       set current [[$inst getMaster] getName]
@@ -154,22 +177,29 @@ proc descent_region {label prefix clock} {
           continue
         }
         $inst swapMaster [$db findMaster $size]
-        lassign [trim_span $all] low high
-        if {$high - $low < $best_spread - $descent_step && [descent_slew_ok $inst [dict get $below $cell]]} {
-          set best_spread [expr {$high - $low}]
+        lassign [descent_state $all] new_spread new_crowd
+        if {$new_spread < $best_spread && [descent_slew_ok $inst [dict get $below $cell]]} {
+          set best_spread $new_spread
           set best [list $cell $current $size]
+        } elseif {$best eq "" && $new_spread <= $spread && $new_crowd < $thin_crowd \
+            && [descent_slew_ok $inst [dict get $below $cell]]} {
+          set thin_crowd $new_crowd
+          set thin [list $cell $current $size]
         }
       }
       $inst swapMaster [$db findMaster $current]
+    }
+    if {$best eq ""} {
+      set best $thin
     }
     if {$best eq ""} {
       break
     }
     lassign $best cell from to
     [$block findInst $cell] swapMaster [$db findMaster $to]
-    lassign [trim_span $all] now_early now_late
-    set spread [expr {$now_late - $now_early}]
-    puts [format "clock_descent: %s step %d, %s %s to %s, %.1f ps" $label [expr {$step + 1}] $cell $from $to $spread]
+    lassign [descent_state $all] spread crowd
+    puts [format "clock_descent: %s step %d, %s %s to %s, %.1f ps, %d registers at the ends" \
+      $label [expr {$step + 1}] $cell $from $to $spread $crowd]
   }
   set resized 0
   dict for {cell size} $original {
