@@ -387,3 +387,21 @@ clocks until the clock tree exists. Area is the core area.
      - 0 (drc and lvs pass)
      - 41,853 (die 43,677)
      - 19-release-2.0
+   * - release 2.0 repair pass: three RTL repairs (c777590), first ECO
+     - ECO; ``make check-clocks`` FAIL, bank 3 20.6 ps at FF (bound 20)
+     - +20.7 (ECO, routed database, SS)
+     - 0
+     - +3.4 at FF (ECO, routed database)
+     - 0
+     - 0 router violations
+     - 41,853 (die 43,677)
+     - 20-release-2.0-repair
+   * - release 2.0 repair pass, ECO again with the descent trim by ends (28ae3e5), make signoff on the working build
+     - GDS and views; SIGNOFF PASS, 30 checks; every own check passes; 91.29 mW
+     - +20.7 (signoff, func, SS); shift +822.4
+     - 0
+     - +25.5 at SS, +3.3 at FF (signoff, func and shift)
+     - 0
+     - 0 (drc and lvs pass); banks 16.0, 8.0, 12.1, 18.0 ps at FF
+     - 41,853 (die 43,677)
+     - 20-release-2.0-repair

@@ -1899,31 +1899,31 @@ MACRO drumlin_rast
   END VSS
   OBS
     LAYER LVTN ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER LVTP ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER SLVTN ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER SLVTP ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER M1 ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER M2 ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER M3 ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER M4 ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER M5 ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER M6 ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER M7 ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER M8 ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
     LAYER M9 ;
-     RECT  0 0 255.96 169.457 ;
+     RECT  0 0 255.96 169.889 ;
   END
 END drumlin_rast
 END LIBRARY

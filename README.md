@@ -9,10 +9,10 @@ with the rounding error carried along the row, and streams the levels out as
 64-bit gray words. A register ring on its own 100 MHz clock holds the dose
 scale, the level thresholds and the status, and starts memory BIST.
 
-![routed layout of release 2.0](runs/final-2.0.png)
+![routed layout of release 2.0 with its RTL repairs](runs/final-2.0-repair.png)
 
-The routed block of release 2.0 (die 255.96 x 170.64 um, the final database
-of the second pass in runs/18-release-2.0-second-pass.rst). The macros are blue: tile buffer
+The routed block of release 2.0 with its RTL repairs (die 255.96 x 170.64
+um, the final database of runs/20-release-2.0-repair.rst). The macros are blue: tile buffer
 bank pairs along the north edge, the edge queue pair in the south-west
 corner. Bank engines (red) fill the channels between their two macros, with
 the crossbar queues (orange) between the pairs and below them. Edge setup is
@@ -20,57 +20,52 @@ light blue, the lanes green, the sweep pink, the row quantizers brown, the
 gray packer yellow, the register ring cyan and the queue logic purple. Grey
 cells carry no unit in their names: synthesized gates, whose names
 flattening lost, and the buffers that the flow added. The magenta frames are
-the soft blockages at the channel mouths. The routed picture of release 1.1
-is runs/final.png.
+the soft blockages at the channel mouths. The routed pictures of release 2.0
+as released and of release 1.1 are runs/final-2.0.png and runs/final.png.
 
 ## Status
 
-The tree is release 2.0, the compact derivative: the function of release 1.1
-on an outline 9.4% smaller, with the RTL frozen at 5bef7d5. Release 2.0 is
-released at 3cbd1f5 (runs/19-release-2.0.rst). In a clean clone with an
-empty build, `make views` built the design from synthesis to GDS and views
-(3 h 10 min at 8 threads), `signoff run --release` at 3cbd1f5 gave SIGNOFF
-PASS (30 checks passed, faults 6 of 6, record 22 of 22), and `make signoff`
-at 3cbd1f5 gave SIGNOFF PASS (29 checks passed; the lock comparison is not
-applicable in that folder, and `signoff lock` passes in the project) with
-every own check passing, in 40.8 minutes. The working build's `make signoff` at ae007a8 gave
-SIGNOFF PASS with 30 checks, the lock included, and the clone's final DEF,
-netlist and views equal the working build's byte for byte. The layout is
-that of the second pass (flow at 82810e2;
-runs/18-release-2.0-second-pass.rst). A first release run at 0339127 had
-failed one release fault, whose entry named the scan stage's chain list
-instead of the tree stage's; 3cbd1f5 corrected the entry.
+The tree is release 2.0, the compact derivative (the function of release
+1.1 on an outline 9.4% smaller), with three RTL repairs at c777590: a tile
+keeps its thresholds until its last pixel has entered the quantizers,
+back-to-back tiles are swept every 1,024 cycles instead of 1,028, and the
+core takes no configuration from a ring that is still in reset
+(runs/20-release-2.0-repair.rst). The repaired design was laid out once
+from synthesis on, with the flow of the second pass and a descent trim that
+moves a group of leaves at one end of a bank a leaf at a time (28ae3e5).
+`make -j2 signoff` on that build at 28ae3e5, with the views it wrote, gave
+SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record not
+applicable) and every own check passing, in 42 minutes. It is signed off
+but not released: no release run was made of it.
 
-The second pass fixed the first pass's misses at their causes: the
-configuration copies are scanned again, `scan_en` is timed into the ring as
-an ordinary shift-clock path and gets its own hold repair, clock nets are
-routed on M4 to M7, the leaf drivers are sized to balance each bank and the
-ring, and the ECO ends that trim with a descent that may also size the
-buffer feeding a group of leaves, which brought bank 3 from 21.7 to 16.7 ps.
+Release 2.0 as released (RTL of 5bef7d5, layout of the second pass) is at
+3cbd1f5, where `signoff run --release` in a clean clone gave SIGNOFF PASS
+(runs/19-release-2.0.rst). Its RTL has the three defects above.
 
-| Item | Release 2.0, second pass (final) | Release 2.0, first pass | Release 1.0 | Goal |
+| Item | Release 2.0 repaired (final) | Release 2.0, second pass (released) | Release 1.0 | Goal |
 |---|---|---|---|---|
 | Die area | 255.96 x 170.64 um, 43,677 um2 | same | 268.92 x 179.28 um, 48,212 um2 | at most 45,800 um2 (43,677.1 as the frozen outline) |
-| Standard-cell area | 10,582.8 um2, placement buffers aside (check-targets); 11,800.9 um2 at sign-off | 10,575.9 um2 the same way; 11,892.2 um2 at sign-off | 14,057.8 um2 (sign-off) | |
-| Cells | 71,290 synthesized, 77,612 standard cells routed (check-slvt) | 78,716 the same way | 91,970 synthesized, 97,645 routed | |
-| Hold cells | 2,290 (292 on scan hops, 338 on ports, 9 at macros, 1,651 register to register) | 3,308 (365 on scan hops) | 3,500 (2,043 on scan hops) | |
-| Workload power (sign-off, SS) | 91.19 mW: clock 7.26, sequential 7.22, combinational 7.28, macros 69.43 | 91.69 mW | 108.44 mW (39.0 in standard cells) | at most 106.5 mW |
-| Static IR drop at 1.25 times | VDD 1.56%, VSS 1.73% | VDD 1.36%, VSS 1.73% | VDD 1.94%, VSS 2.11% | 3% |
-| Setup, func, SS | +18.1 ps | +16.2 ps | +19.4 ps | met |
-| Hold, func | +11.9 ps at SS, +4.0 ps at FF | +1.5 ps at SS, +5.3 ps at FF | +6.3 ps at FF | met |
-| Setup and hold, shift | +832.7 ps, +4.0 ps at FF | -3,996 ps, -17.4 ps | met | met |
-| Bank spreads at FF (`make check-clocks`, extracted) | 10.0, 13.1, 8.0 and 16.7 ps | 23.2, 16.8, 16.0 and 37.1 ps | 13.9, 16.3, 31.4 and 19.6 ps | 20 ps |
-| Ring spread at FF | 11.0 ps | 20.6 ps | 14.3 ps | 20 ps |
-| Whole-clock spread, insertion at SS | 61.0 ps, up to 434.0 ps | 84.1 ps, up to 475.6 ps | 90.9 ps | 100 ps, 500 ps |
-| Error registers at SS | at most 2.9 ps | at most 3.0 ps | 2.9 ps | 5 ps |
-| Scan | 13,718 flops in 8 chains (1,840 to 1,841 and 835), 14 out (synchronizers) | 270 flops out of the chains | all | every flop but the synchronizers |
-| Sweep period of back-to-back tiles (`bench_sweep_period`, locked bench, directed run) | 1,028 cycles (RTL of 5bef7d5); 1,024 on the repaired RTL | same RTL | not measured | at most 1,024 cycles |
+| Standard-cell area | 10,591.8 um2, placement buffers aside (check-targets); 11,810.5 um2 at sign-off | 10,582.8 um2 the same way; 11,800.9 um2 at sign-off | 14,057.8 um2 (sign-off) | |
+| Cells | 71,386 synthesized, 77,823 standard cells routed (check-slvt) | 71,290 and 77,612 | 91,970 synthesized, 97,645 routed | |
+| Hold cells | 2,100 (261 on scan hops, 327 on ports, 10 at macros, 1,502 register to register) | 2,290 (292, 338, 9, 1,651) | 3,500 (2,043 on scan hops) | |
+| Workload power (sign-off, SS) | 91.29 mW: clock 7.40, sequential 7.24, combinational 7.22, macros 69.43 | 91.19 mW | 108.44 mW (39.0 in standard cells) | at most 106.5 mW |
+| Static IR drop at 1.25 times | VDD 1.29%, VSS 1.73% | VDD 1.56%, VSS 1.73% | VDD 1.94%, VSS 2.11% | 3% |
+| Setup, func, SS | +20.7 ps | +18.1 ps | +19.4 ps | met |
+| Hold, func | +25.5 ps at SS, +3.3 ps at FF | +11.9 ps at SS, +4.0 ps at FF | +6.3 ps at FF | met |
+| Setup and hold, shift | +822.4 ps, +3.3 ps at FF | +832.7 ps, +4.0 ps | met | met |
+| Bank spreads at FF (`make check-clocks`, extracted) | 16.0, 8.0, 12.1 and 18.0 ps | 10.0, 13.1, 8.0 and 16.7 ps | 13.9, 16.3, 31.4 and 19.6 ps | 20 ps |
+| Ring spread at FF | 13.5 ps | 11.0 ps | 14.3 ps | 20 ps |
+| Whole-clock spread, insertion at SS | 77.1 ps, up to 462.8 ps | 61.0 ps, up to 434.0 ps | 90.9 ps | 100 ps, 500 ps |
+| Error registers at SS | at most 2.9 ps | at most 2.9 ps | 2.9 ps | 5 ps |
+| Scan | 13,721 flops in 8 chains (1,840 to 1,841 and 835), 16 out (three reset synchronizers and five handshake synchronizers) | 13,718 flops, 14 out | all | every flop but the synchronizers |
+| Sweep period of back-to-back tiles (`bench_sweep_period`, locked bench, directed run) | 1,024 cycles | 1,028 cycles | not measured | at most 1,024 cycles |
 | Router violations, overflow | 0, 0 (DRC and LVS pass at sign-off) | 0, 0 | 0, 0 | 0 |
-| Detailed route | 87 minutes | 108 minutes (beside a second run) | | |
+| Detailed route | 75 minutes | 87 minutes | | |
 
-The second pass's figures are of its final database, from `make signoff`
-at ae007a8 on the working build (sign-off's report and the own checks) and
-`make hold-classes` on the same database.
+The repaired design's figures are of its final database, from `make -j2
+signoff` at 28ae3e5 on the working build (sign-off's report and the own
+checks) and `make hold-classes` on the same database. Those of the second
+pass are from `make signoff` at ae007a8 (runs/18-release-2.0-second-pass.rst).
 
 ## Release 2.0
 
@@ -115,7 +110,7 @@ power, so a lock or goal item of an old release can fail where it passed.
 | `tests/` | vector generator, generated test cases and the ring transfer bench |
 | `formal/` | equivalence proofs of the surviving mutants |
 | `flow/` | Tcl flow library, SDC by mode, own checks |
-| `views/` | abstract LEF and Liberty models of release 2.0 from the final database of its second pass, written by `make views` |
+| `views/` | abstract LEF and Liberty models of the repaired release 2.0 from the final database of its repair pass, written by `make views` |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | plan, interface, integration notes and design review |
 | `runs/` | run table, run records, the sign-off figures (`signoff.csv`), the release digests and the 1.1 case digests |
@@ -191,33 +186,35 @@ HOLD_DB=...` breaks the hold cells of a database down by path class, and
 bench of ring updates that come while a transfer to the core is in its
 handshake, once as two updates in a row and once as two updates during a
 core reset, and `make ring-transfer-test-mutant` shows it failing on the
-surviving config_ring mutant (about 12 s each, Verilator).
+surviving config_ring mutant (about 12 s each, Verilator). `make
+release-repair-test` runs the repair bench (tests/release_repair_tb.sv) on
+3 and 4 lanes: a tile waiting at the barrier while new thresholds arrive,
+ten back-to-back empty tiles, and a ring transfer held up by a core reset
+while the ring is reset, with `ring_clk` stopped and running. `make
+release-repair-test-old` runs it on the RTL of 5bef7d5, where every test
+must fail (about 8 minutes each, mostly the two builds).
 
 ## Open items
 
-- The RTL carries three repairs that the layout does not have yet: a tile
-  keeps its thresholds until its last pixel has entered the quantizers,
-  back-to-back tiles are swept every 1,024 cycles (`bench_sweep_period`
-  1,024 in `signoff run --only lock,design,bench,mutants,coverage` on this
-  RTL, against 1,028 on the RTL of 5bef7d5), and the core takes no
-  configuration from a ring in reset. The layout and sign-off figures in
-  this README are those of the RTL of 5bef7d5 until the repaired design is
-  laid out and signed off.
-- Hold at FF is met by 4.0 ps, on a lane-to-crossbar path
-  (`g_lane[0].u_cell_lane.upd_area[15]` to `u_bank_xbar.entry_area[591]`);
-  the ECO repairs hold to a 4 ps margin on its own extraction.
+- The repaired design is not released: no `signoff run --release` was made
+  of it, and release 2.0 at 3cbd1f5 keeps the three defects.
+- Hold at FF is met by 3.3 ps, on a crossbar-to-bank path
+  (`u_bank_xbar.req_addr[22]` to `g_bank[2].u_bank_rmw.mem_addr[6]`); the
+  ECO repairs hold to a 4 ps margin on its own extraction.
 - The bank clock spreads are met only by the ECO's descent trim on the
-  extracted wires: on the placed tree and at global route bank 3 is still
-  over the bound (26.7 and 21.7 ps), since the tree stage's own leaves and
-  pads come after its trim there. A tree stage that balances to the bound
-  unaided was not tried.
-- Mutants: with the ring transfer bench as an extra bench, sign-off's draw
-  (`--only mutants`) catches 29 of 30 and 19 of 20 in control logic. The
-  survivors are the two lane walk mutants that `make mutant-proofs` proves
-  equivalent (rtl/cell_lane.sv lines 121 and 235). The config_ring mutant
-  at line 140 is caught by that bench only; by the locked bench alone,
-  which is what binds at a release, the draw is 93.3% and 95% (bars 85% and
-  70%).
+  extracted wires. In the repair pass bank 3 was 18.9 ps at global route
+  and 19.0 ps after the leaf trim on the routed wires (earliest arrivals at
+  FF), and the first ECO's database measured 20.6 ps; the descent brought
+  it to 18.0 ps. A tree stage that balances to the bound unaided was not
+  tried.
+- Mutants: with the ring transfer and repair benches as extra benches,
+  sign-off's draw in `make signoff` catches 29 of 30 and 20 of 20 in
+  control logic. The survivor is the lane walk mutant at rtl/cell_lane.sv
+  line 121, and the control draw set aside the one at line 235 by the
+  tool's rule; `make mutant-proofs` proves both equivalent. The config_ring
+  mutant at line 143 is caught by the ring transfer bench only; by the
+  locked bench alone, which is what binds at a release, the draw is 93.3%
+  and 100% (bars 85% and 70%).
 - The core reset check (`make check-reset-traffic`) finds no access in the
   first cycle after a core reset ends: the locked bench makes none there, and
   the design holds `edge_ready` low through its clear pass.
