@@ -148,6 +148,8 @@ of 5 steps in 931 s (15.5 minutes; ci-model 7 s, ci-function 352 s, ci-flow
 844 s, ci-targets 43 s, ci-early 88 s), run at a lower priority beside a
 detailed route at 8 threads. Alone, the run of commit 4f79469 took 631 s,
 the landing run of commit e27f5e0 727 s and that of commit 3cbd1f5 828 s.
+A clean clone of 292eb43 with an empty `HOME` passed 5 of 5 steps in 862 s
+(ci-function 393 s, ci-flow 768 s).
 
 ## Other targets
 
