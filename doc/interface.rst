@@ -485,10 +485,10 @@ by a BIST start or a core reset. A refused start changes neither.
 
 Status reaches the ring through a handshake that repeats all the time, so a
 capture returns the status as it was at some time within the 8 ``ring_clk``
-periods before the capture edge. While ``rst_n`` holds the core in reset, a
-capture returns the status from before the reset (0 after a ring reset), and
-from 8 ``ring_clk`` periods after the core leaves reset the rule above holds
-again. After a ring reset the status bits read 0 until the first status
+periods before the capture edge. While ``rst_n`` holds the core in reset,
+each status bit that a capture returns is either as it was before the reset or
+0, and from 8 ``ring_clk`` periods after the core leaves reset the rule above
+holds again. After a ring reset the status bits read 0 until the first status
 transfer from the core, which comes within 8 ``ring_clk`` periods after both
 domains are out of reset.
 
