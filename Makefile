@@ -393,6 +393,7 @@ ci:
 ci-model:
 	python3 model/test_model.py
 	$(MAKE) --no-print-directory cases-check cases-check-test
+	$(MAKE) --no-print-directory check-wire-gaps-test OWN_DIR=$(CURDIR)/build/own/ci
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(CI_JOBS)
@@ -412,12 +413,13 @@ ci-targets:
 
 # Own checks of the targets that signoff does not measure. Each prints PASS
 # or FAIL with its figure, and fails when it cannot run. Each takes the
-# design's files as arguments: OWN_DB, SCAN_CHAINS, SYNTH_NETLIST,
+# design's files as arguments: OWN_DB, OWN_GDS, SCAN_CHAINS, SYNTH_NETLIST,
 # BIST_NETLIST, OWN_VIEWS (with VIEWS_LEF where the abstract lies elsewhere),
 # SIGNOFF_REPORT, and OWN_DIR for its work.
-OWN_CHECKS := check-scan-shift check-reset-x check-reset-traffic check-slvt check-clocks check-ir check-views check-bist
+OWN_CHECKS := check-scan-shift check-reset-x check-reset-traffic check-slvt check-clocks check-ir check-views check-bist check-wire-gaps
 OWN_DIR ?=
 OWN_DB ?=
+OWN_GDS ?=
 SCAN_CHAINS ?=
 SYNTH_NETLIST ?=
 BIST_NETLIST ?=
@@ -426,7 +428,7 @@ VIEWS_LEF ?=
 SIGNOFF_REPORT ?=
 need = $(if $($(1)),,$(error $(1) must name the design's file for $@))
 
-TREE_CHECK_ARGS := OWN_DIR=$(CURDIR)/build/own/drumlin_rast OWN_DB=$(BUILD)/final/final.odb \
+TREE_CHECK_ARGS := OWN_DIR=$(CURDIR)/build/own/drumlin_rast OWN_DB=$(BUILD)/final/final.odb OWN_GDS=$(BUILD)/final/final.gds \
   SCAN_CHAINS=$(BUILD)/cts/chains.txt SYNTH_NETLIST=$(BUILD)/synth/1_2_yosys.v BIST_NETLIST=$(BUILD)/final/final.v \
   OWN_VIEWS=views SIGNOFF_REPORT=build/signoff/drumlin_rast/report.json
 
@@ -470,6 +472,12 @@ check-views:
 check-bist:
 	$(call need,OWN_DIR)$(call need,BIST_NETLIST)
 	python3 flow/bist_netlist.py --netlist $(BIST_NETLIST) --work $(OWN_DIR)/bist
+
+# Gaps at short edges on M2 and M3 by the kit's rules, over the whole die,
+# since the sign-off deck does not report them all. M1 is listed.
+check-wire-gaps:
+	$(call need,OWN_DIR)$(call need,OWN_GDS)
+	python3 flow/wire_gaps.py --gds $(OWN_GDS) --top drumlin_rast --work $(OWN_DIR)/wire_gaps
 
 # Each own check on a broken input, where it must fail for the stated reason,
 # with the same arguments
@@ -535,6 +543,15 @@ check-views-test:
 check-bist-test:
 	mkdir -p $(OWN_TESTS)
 	$(call expect_failure,bist,'^FAIL bist_netlist: 1 of 10 macros fails: macro 6 g_bank\[2\]\.g_set\[1\]\.u_sram\.u_macro ',python3 flow/bist_netlist.py --netlist $(BIST_NETLIST) --stuck 'g_bank[2].g_set[1].u_sram.u_macro' --work $(OWN_TESTS)/bist)
+
+# A layout with one gap under each rule on M2, and M3 at the rules' gaps
+check-wire-gaps-test:
+	$(call need,OWN_DIR)
+	mkdir -p $(OWN_TESTS)
+	python3 flow/wire_gaps.py --write-test-layout $(OWN_TESTS)/wire_gaps.gds --work $(OWN_TESTS)/wire_gaps
+	$(call expect_failure,wire-gaps,'^FAIL wire_gaps M2.S.4: 1 gaps under 31 nm. least 27.000 nm',python3 flow/wire_gaps.py --gds $(OWN_TESTS)/wire_gaps.gds --report-layers '' --work $(OWN_TESTS)/wire_gaps)
+	@test "$$(grep -c '^FAIL wire_gaps M2' $(OWN_TESTS)/wire-gaps.log)" = 6 || { echo "FAIL wire-gaps-test: not every M2 rule failed"; exit 1; }
+	@test "$$(grep -c '^PASS wire_gaps M3' $(OWN_TESTS)/wire-gaps.log)" = 6 || { echo "FAIL wire-gaps-test: a gap at a rule's limit failed"; exit 1; }
 
 check-own check-own-tests:
 	@passed=0; failed=0; \

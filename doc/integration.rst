@@ -29,7 +29,7 @@ Pins
    * - ``clk``
      - south
      - M5
-     - middle of the edge (x = 127.98 um), with 3 um kept free on either side
+     - middle of the edge (x = 127.98 um), one M5 track wide (24 by 192 nm), with 3 um kept free on either side
    * - ``rst_n``, ``ring_*``, ``test_mode``, ``scan_en``, ``scan_out``
      - south
      - M5

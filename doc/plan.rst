@@ -514,7 +514,13 @@ Power grid
 
 The standard-cell rails are on M1 and M2, straps run on M5, M6 and M7, and a
 mesh on M8 and M9 carries power only. Signals route on M1 to M7. The M5
-straps cross the macros to reach their M4 supply stripes. VDD and VSS bumps
+straps cross the macros to reach their M4 supply stripes. Each via stack
+from an M2 rail to an M5 strap leaves an M3 pad 90 nm wide whose sides are
+only 28 nm long. The kit's design rule manual (M1-M3 design rules) counts
+such a side as a tip, so an M3 wire beside it needs 25 nm, while the router
+keeps 18 nm. The first strap's centre line lies 0.309 um into the core,
+which puts the pads of both nets 30 nm from the nearest usable M3 track on
+one side and 42 nm on the other. VDD and VSS bumps
 alternate in a checkerboard on a 50 um array whose sites are 25 um from the
 die's lower-left corner. Every site whose centre lies over the die is a bump
 of the block, 20 in all. The north row sits over the bank row, which draws

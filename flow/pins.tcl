@@ -18,9 +18,12 @@ proc span {low high} {
   return "[ord::dbu_to_microns $low]-[ord::dbu_to_microns $high]"
 }
 
+# clk is one M5 track wide: the kit's rules allow an M5 shape only an odd
+# number of minimum widths across (M5.W.3), and the die's middle lies on an
+# M5 track.
 set clock_x [expr {([$die xMin] + [$die xMax]) / 2}]
 place_pin -pin_name clk -layer M5 -location [list [ord::dbu_to_microns $clock_x] [ord::dbu_to_microns [$die yMin]]] \
-  -pin_size {0.048 0.192} -force_to_die_boundary
+  -pin_size {0.024 0.192} -force_to_die_boundary
 
 set_io_pin_constraint -pin_names [port_names {edge_*}] \
   -region left:[span [expr {$::queue_top + $margin}] [expr {$::bank_row_y - $margin}]]
