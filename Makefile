@@ -473,8 +473,8 @@ check-bist:
 	$(call need,OWN_DIR)$(call need,BIST_NETLIST)
 	python3 flow/bist_netlist.py --netlist $(BIST_NETLIST) --work $(OWN_DIR)/bist
 
-# Gaps at short edges on M2 and M3 by the kit's rules, over the whole die,
-# since the sign-off deck does not report them all. M1 is listed.
+# Gaps at short edges on M1 to M3 by the kit's rules, over the whole die,
+# since the sign-off deck does not report them all
 check-wire-gaps:
 	$(call need,OWN_DIR)$(call need,OWN_GDS)
 	python3 flow/wire_gaps.py --gds $(OWN_GDS) --top drumlin_rast --work $(OWN_DIR)/wire_gaps
@@ -544,12 +544,14 @@ check-bist-test:
 	mkdir -p $(OWN_TESTS)
 	$(call expect_failure,bist,'^FAIL bist_netlist: 1 of 10 macros fails: macro 6 g_bank\[2\]\.g_set\[1\]\.u_sram\.u_macro ',python3 flow/bist_netlist.py --netlist $(BIST_NETLIST) --stuck 'g_bank[2].g_set[1].u_sram.u_macro' --work $(OWN_TESTS)/bist)
 
+comma := ,
+
 # A layout with one gap under each rule on M2, and M3 at the rules' gaps
 check-wire-gaps-test:
 	$(call need,OWN_DIR)
 	mkdir -p $(OWN_TESTS)
 	python3 flow/wire_gaps.py --write-test-layout $(OWN_TESTS)/wire_gaps.gds --work $(OWN_TESTS)/wire_gaps
-	$(call expect_failure,wire-gaps,'^FAIL wire_gaps M2.S.4: 1 gaps under 31 nm. least 27.000 nm',python3 flow/wire_gaps.py --gds $(OWN_TESTS)/wire_gaps.gds --report-layers '' --work $(OWN_TESTS)/wire_gaps)
+	$(call expect_failure,wire-gaps,'^FAIL wire_gaps M2.S.4: 1 gaps under 31 nm. least 27.000 nm',python3 flow/wire_gaps.py --gds $(OWN_TESTS)/wire_gaps.gds --layers M2$(comma)M3 --work $(OWN_TESTS)/wire_gaps)
 	@test "$$(grep -c '^FAIL wire_gaps M2' $(OWN_TESTS)/wire-gaps.log)" = 6 || { echo "FAIL wire-gaps-test: not every M2 rule failed"; exit 1; }
 	@test "$$(grep -c '^PASS wire_gaps M3' $(OWN_TESTS)/wire-gaps.log)" = 6 || { echo "FAIL wire-gaps-test: a gap at a rule's limit failed"; exit 1; }
 

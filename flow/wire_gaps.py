@@ -101,6 +101,7 @@ def check(gds, top_name, layers, work):
 
     work.mkdir(parents=True, exist_ok=True)
     found = {}
+    without_vias = {}
     for name in layers:
         index = layout.find_layer(LAYERS[name], 0)
         if index is None:
@@ -110,13 +111,24 @@ def check(gds, top_name, layers, work):
             raise CannotRun(f"{gds} holds no shape on {name}")
         found[name] = measure(region, layout.dbu)
 
+        # Where gaps are found, measure again without the vias' shapes
+        if found[name]:
+            bare = db.Region()
+            shapes = top.begin_shapes_rec(index)
+            while not shapes.at_end():
+                path = shapes.path()
+                if not path or not layout.cell(path[0].cell_inst().cell_index).name.lower().startswith("via"):
+                    bare.insert(shapes.shape().polygon.transformed(shapes.trans()))
+                shapes.next()
+            without_vias[name] = len(measure(bare, layout.dbu))
+
     lines = []
     for name, markers in found.items():
         for rule, gap, box in sorted(markers, key=lambda each: (each[0], each[1])):
             lines.append(f"{name}.{rule} {gap:.3f} nm {box.left * layout.dbu:.4f} {box.bottom * layout.dbu:.4f} "
                          f"{box.right * layout.dbu:.4f} {box.top * layout.dbu:.4f}\n")
     (work / "markers.txt").write_text("".join(lines))
-    return found
+    return found, without_vias
 
 
 def write_test_layout(path):
@@ -159,8 +171,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds")
     parser.add_argument("--top")
-    parser.add_argument("--layers", default="M2,M3")
-    parser.add_argument("--report-layers", default="M1", help="measured and listed, not judged")
+    parser.add_argument("--layers", default="M1,M2,M3")
+    parser.add_argument("--report-layers", default="", help="measured and listed, not judged")
     parser.add_argument("--work", required=True)
     parser.add_argument("--write-test-layout", help="write the layout of the check's own test here and stop")
     args = parser.parse_args()
@@ -180,7 +192,7 @@ def main():
         unknown = sorted(set(judged + listed) - set(LAYERS))
         if unknown:
             raise CannotRun(f"no rules for {', '.join(unknown)}")
-        found = check(gds, args.top, judged + listed, pathlib.Path(args.work))
+        found, without_vias = check(gds, args.top, judged + listed, pathlib.Path(args.work))
     except CannotRun as error:
         print(f"FAIL wire_gaps: {error}")
         return 1
@@ -198,6 +210,8 @@ def main():
                 print(f"FAIL wire_gaps {name}.{rule}: {figure} ({text})")
             else:
                 print(f"PASS wire_gaps {name}.{rule}: {figure} ({text})")
+    for name, count in without_vias.items():
+        print(f"wire_gaps {name}: {count} of {len(found[name])} gaps remain with the vias' shapes left out")
     print(f"wire_gaps: markers in {pathlib.Path(args.work) / 'markers.txt'}")
     return 1 if failed else 0
 

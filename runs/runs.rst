@@ -405,3 +405,12 @@ clocks until the clock tree exists. Area is the core area.
      - 0 (drc and lvs pass); banks 16.0, 8.0, 12.1, 18.0 ps at FF
      - 41,853 (die 43,677)
      - 20-release-2.0-repair
+   * - clk pin one M5 track wide, core M5 straps moved 9 nm, own check of gaps at short edges (018d88a), laid out from synthesis, make signoff on the working build
+     - GDS and views; SIGNOFF PASS, 30 checks; drc with seed 6 passes; own checks 8 of 9 (wire gaps fail on M1, 29,383 gaps at via landings; M2 and M3 clean); 91.29 mW
+     - +15.8 (signoff, func, SS); shift +826.2
+     - 0
+     - +27.3 at SS, +4.0 at FF (signoff, func and shift)
+     - 0
+     - 0 (drc and lvs pass); banks 15.3, 7.9, 12.6, 19.1 ps at FF
+     - 41,853 (die 43,677)
+     - 21-short-edge-gaps

@@ -15,7 +15,7 @@ MACRO drumlin_rast
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.956 0 128.004 0.192 ;
+        RECT  127.968 0 127.992 0.192 ;
     END
   END clk
   PIN edge_data[0]
