@@ -159,7 +159,9 @@ of 5 steps in 931 s (15.5 minutes; ci-model 7 s, ci-function 352 s, ci-flow
 detailed route at 8 threads. Alone, the run of commit 4f79469 took 631 s,
 the landing run of commit e27f5e0 727 s and that of commit 3cbd1f5 828 s.
 A clean clone of 292eb43 with an empty `HOME` passed 5 of 5 steps in 862 s
-(ci-function 393 s, ci-flow 768 s).
+(ci-function 393 s, ci-flow 768 s), and one of ae922c2 passed 5 of 5
+(ci-model 5 s, ci-function 423 s, ci-flow 743 s, ci-targets 36 s, ci-early
+81 s).
 
 ## Other targets
 
