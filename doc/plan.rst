@@ -449,6 +449,24 @@ nets of up to 77 loads under 270 ps. The electrical repairs at placement,
 scan and global route therefore cap fanout at 64, the flow's own limit and
 not the specification's.
 
+Pin access
+----------
+
+The detailed route and the ``eco`` stage's route take M1 as the via-in-pin
+layer, so that a via onto a standard-cell pin lands inside the pin's M1
+shape. The VIA12 M1 landing is 18 by 22 nm. Where it stands out of a pin's
+end or side, its edges are shorter than 24 nm, and the kit's design rule
+manual (M1-M3 design rules) counts such edges as tips: a tip needs 25 nm to
+a side and 31 nm to another tip, and a corner 20 nm to a corner, while the
+technology LEF's M1 rules that the router checks keep 18 nm. Every pin
+keeps access points under this setting. The router's via-in-pin test leaves
+out a landing's vertical extent at access points within three M1 widths
+(54 nm) of the cell's left or right edge, so landings there can still
+stand out of a pin's end: in the current layout 45,176 of 235,047 do, and
+they leave 2,577 gaps on M1 under ``make check-wire-gaps``
+(runs/22-pin-access.rst). Keeping them inside their pins needs access points
+chosen outside the router's own test.
+
 Floorplan
 ---------
 
@@ -513,7 +531,9 @@ Power grid
 ----------
 
 The standard-cell rails are on M1 and M2, straps run on M5, M6 and M7, and a
-mesh on M8 and M9 carries power only. Signals route on M1 to M7. The M5
+mesh on M8 and M9 carries power only. Signals route on M2 to M7, the clock
+on M4 to M7, and M1 carries only the cells' own shapes and the landings of
+the vias onto their pins. The M5
 straps cross the macros to reach their M4 supply stripes. Each via stack
 from an M2 rail to an M5 strap leaves an M3 pad 90 nm wide whose sides are
 only 28 nm long. The kit's design rule manual (M1-M3 design rules) counts

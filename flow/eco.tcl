@@ -214,8 +214,11 @@ foreach net [$block getNets] {
 # from the start, three times at most.
 # Each iteration passes over the whole die (about 20 minutes here), so the
 # router gets eight.
+# Vias onto cell pins land inside the pins' M1 shapes, as in the detailed
+# route stage (flow/route.tcl, with the same exception at cell edges).
 proc route_changed {out} {
-  detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter 8 -verbose 1
+  detailed_route -output_drc [file join $out drc.rpt] -via_in_pin_bottom_layer M1 \
+    -via_in_pin_top_layer M1 -droute_end_iter 8 -verbose 1
 }
 set route_log [file join $out eco_route.log]
 for {set attempt 1} {1} {incr attempt} {

@@ -166,8 +166,8 @@ module config_ring
   end
 
   // Status shadow. The synchronized request is the acknowledge, and the
-  // shadow loads while it is high because the core holds the data until it
-  // sees the acknowledge fall.
+  // shadow loads while it is high. The core holds the data until it sees the
+  // acknowledge fall, except when a core reset clears the request.
   sync_2ff u_status_req_sync (
     .clk (ring_clk),
     .d   (status_req),
