@@ -414,3 +414,12 @@ clocks until the clock tree exists. Area is the core area.
      - 0 (drc and lvs pass); banks 15.3, 7.9, 12.6, 19.1 ps at FF
      - 41,853 (die 43,677)
      - 21-short-edge-gaps
+   * - M1 as the router's via-in-pin layer in the detailed route and the ECO, routed again from the global-route database, make signoff on the working build
+     - GDS and views; SIGNOFF PASS, 30 checks; own checks 8 of 9 (wire gaps fail on M1, 2,577 gaps at landings within 54 nm of a cell side; M2 and M3 clean); 91.29 mW
+     - +10.6 (signoff, func, SS); shift +821.5
+     - 0
+     - +22.5 at SS, +2.3 at FF (signoff, func and shift)
+     - 0
+     - 0 (drc and lvs pass); banks 14.9, 7.6, 12.7, 16.5 ps at FF
+     - 41,853 (die 43,677)
+     - 22-pin-access

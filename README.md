@@ -12,7 +12,7 @@ scale, the level thresholds and the status, and starts memory BIST.
 ![routed layout of release 2.0 with its RTL repairs](runs/final-2.0-repair.png)
 
 The routed block of release 2.0 with its RTL repairs (die 255.96 x 170.64
-um, the final database of runs/21-short-edge-gaps.rst). The macros are blue: tile buffer
+um, the final database of runs/22-pin-access.rst). The macros are blue: tile buffer
 bank pairs along the north edge, the edge queue pair in the south-west
 corner. Bank engines (red) fill the channels between their two macros, with
 the crossbar queues (orange) between the pairs and below them. Edge setup is
@@ -35,42 +35,44 @@ again from synthesis on with two layout fixes (018d88a,
 runs/21-short-edge-gaps.rst): the `clk` pin is one M5 track wide, where it
 was an even multiple of the minimum width that the kit forbids, and the
 core's M5 straps moved 9 nm so that the M3 pads of the rail via stacks keep
-the kit's tip-to-side gap to the next M3 track. `make -j2 signoff` on that
-build at 018d88a, with the views it wrote, gave SIGNOFF PASS (30 checks
-passed; frozen, antenna, levels and record not applicable), and `signoff
-run --only drc --seed 6`, whose draw covers the old pin fault, passed. Of
-the own checks 8 of 9 pass: the new gap check at short edges passes on M2
-and M3 and fails on M1, with 29,383 gaps at the router's via landings on
-cell pins (see Open items). The design is not released: no release run was
-made of it.
+the kit's tip-to-side gap to the next M3 track. It was then routed again
+from global route with M1 as the router's via-in-pin layer (df74121,
+runs/22-pin-access.rst), so that vias land inside the cells' M1 pins.
+`make -j2 signoff` on that build, with the views it wrote, gave SIGNOFF
+PASS (30 checks passed; frozen, antenna, levels and record not applicable).
+Of the own checks 8 of 9 pass: the gap check at short edges passes on M2
+and M3 and fails on M1, with 2,577 gaps (29,383 before) at via landings
+within 54 nm of a cell's side, where the router's via-in-pin test does not
+look (see Open items). The design is not released: no release run was made
+of it.
 
 Release 2.0 as released (RTL of 5bef7d5, layout of the second pass) is at
 3cbd1f5, where `signoff run --release` in a clean clone gave SIGNOFF PASS
 (runs/19-release-2.0.rst). Its RTL has the three defects above.
 
-| Item | Release 2.0 repaired, 018d88a (final) | Release 2.0, second pass (released) | Release 1.0 | Goal |
+| Item | Release 2.0 repaired, df74121 (final) | Release 2.0, second pass (released) | Release 1.0 | Goal |
 |---|---|---|---|---|
 | Die area | 255.96 x 170.64 um, 43,677 um2 | same | 268.92 x 179.28 um, 48,212 um2 | at most 45,800 um2 (43,677.1 as the frozen outline) |
-| Standard-cell area | 10,591.8 um2, placement buffers aside (check-targets, repair pass); 11,807.4 um2 at sign-off | 10,582.8 um2 the same way; 11,800.9 um2 at sign-off | 14,057.8 um2 (sign-off) | |
+| Standard-cell area | 10,591.8 um2, placement buffers aside (check-targets, repair pass); 11,804.9 um2 at sign-off | 10,582.8 um2 the same way; 11,800.9 um2 at sign-off | 14,057.8 um2 (sign-off) | |
 | Cells | 71,386 synthesized, 77,782 standard cells routed (check-slvt) | 71,290 and 77,612 | 91,970 synthesized, 97,645 routed | |
 | Hold cells | 2,063 (final stage); classes not counted on this database | 2,290 (292, 338, 9, 1,651) | 3,500 (2,043 on scan hops) | |
-| Workload power (sign-off, SS) | 91.29 mW: clock 7.40, sequential 7.24, combinational 7.22, macros 69.43 | 91.19 mW | 108.44 mW (39.0 in standard cells) | at most 106.5 mW |
+| Workload power (sign-off, SS) | 91.29 mW: clock 7.39, sequential 7.24, combinational 7.23, macros 69.43 | 91.19 mW | 108.44 mW (39.0 in standard cells) | at most 106.5 mW |
 | Static IR drop at 1.25 times | VDD 1.29%, VSS 1.73% | VDD 1.56%, VSS 1.73% | VDD 1.94%, VSS 2.11% | 3% |
-| Setup, func, SS | +15.8 ps | +18.1 ps | +19.4 ps | met |
-| Hold, func | +27.3 ps at SS, +4.0 ps at FF | +11.9 ps at SS, +4.0 ps at FF | +6.3 ps at FF | met |
-| Setup and hold, shift | +826.2 ps, +4.0 ps at FF | +832.7 ps, +4.0 ps | met | met |
-| Bank spreads at FF (`make check-clocks`, extracted) | 15.3, 7.9, 12.6 and 19.1 ps | 10.0, 13.1, 8.0 and 16.7 ps | 13.9, 16.3, 31.4 and 19.6 ps | 20 ps |
-| Ring spread at FF | 13.7 ps | 11.0 ps | 14.3 ps | 20 ps |
-| Whole-clock spread, insertion at SS | 69.9 ps, up to 460.7 ps | 61.0 ps, up to 434.0 ps | 90.9 ps | 100 ps, 500 ps |
-| Error registers at SS | at most 2.9 ps | at most 2.9 ps | 2.9 ps | 5 ps |
+| Setup, func, SS | +10.6 ps | +18.1 ps | +19.4 ps | met |
+| Hold, func | +22.5 ps at SS, +2.3 ps at FF | +11.9 ps at SS, +4.0 ps at FF | +6.3 ps at FF | met |
+| Setup and hold, shift | +821.5 ps, +2.3 ps at FF | +832.7 ps, +4.0 ps | met | met |
+| Bank spreads at FF (`make check-clocks`, extracted) | 14.9, 7.6, 12.7 and 16.5 ps | 10.0, 13.1, 8.0 and 16.7 ps | 13.9, 16.3, 31.4 and 19.6 ps | 20 ps |
+| Ring spread at FF | 12.3 ps | 11.0 ps | 14.3 ps | 20 ps |
+| Whole-clock spread, insertion at SS | 69.6 ps, up to 462.5 ps | 61.0 ps, up to 434.0 ps | 90.9 ps | 100 ps, 500 ps |
+| Error registers at SS | at most 3.1 ps | at most 2.9 ps | 2.9 ps | 5 ps |
 | Scan | 13,721 flops in 8 chains (1,840 to 1,841 and 835), 16 out (three reset synchronizers and five handshake synchronizers) | 13,718 flops, 14 out | all | every flop but the synchronizers |
 | Sweep period of back-to-back tiles (`bench_sweep_period`, locked bench, directed run) | 1,024 cycles | 1,028 cycles | not measured | at most 1,024 cycles |
 | Router violations, overflow | 0, 0 (DRC and LVS pass at sign-off) | 0, 0 | 0, 0 | 0 |
-| Gaps at short edges, kit's M1 to M3 rules (`make check-wire-gaps`, whole die) | M2 and M3: 0; M1: 29,383 | not measured | not measured | 0 |
-| Detailed route | 83 minutes | 87 minutes | | |
+| Gaps at short edges, kit's M1 to M3 rules (`make check-wire-gaps`, whole die) | M2 and M3: 0; M1: 2,577 (29,383 before the via-in-pin setting) | not measured | not measured | 0 |
+| Detailed route | 87 minutes | 87 minutes | | |
 
 The repaired design's figures are of its final database, from `make -j2
-signoff` at 018d88a on the working build (sign-off's report and the own
+signoff` on the working build of df74121 (sign-off's report and the own
 checks, with `make check-ir` run by itself after the failing own check
 stopped make). The standard-cell area without placement buffers is from the
 repair pass at 28ae3e5, whose placement this one repeats. Those of the second
@@ -119,7 +121,7 @@ power, so a lock or goal item of an old release can fail where it passed.
 | `tests/` | vector generator, generated test cases and the ring transfer bench |
 | `formal/` | equivalence proofs of the surviving mutants |
 | `flow/` | Tcl flow library, SDC by mode, own checks |
-| `views/` | abstract LEF and Liberty models of the repaired release 2.0 from the final database of its repair pass, written by `make views` |
+| `views/` | abstract LEF and Liberty models of the repaired release 2.0 from its final database (runs/22-pin-access.rst), written by `make views` |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | plan, interface, integration notes and design review |
 | `runs/` | run table, run records, the sign-off figures (`signoff.csv`), the release digests and the 1.1 case digests |
@@ -212,25 +214,30 @@ must fail (about 8 minutes each, mostly the two builds).
 
 ## Open items
 
-- The final GDS breaks the kit's M1 spacing rules at short edges 29,383
-  times (`make check-wire-gaps`: M1.S.2 11,131, M1.S.4 8,851, M1.S.5 3,606,
-  M1.S.6 5,795; least gaps 18.0 to 19.3 nm against 20 to 31 nm). Each
-  involves the 18 by 22 nm M1 landing of a VIA12 on a cell pin; the cells
-  and rails alone have none. A repair needs pin access that keeps the
-  landings clear, and a new detailed route. Sign-off's deck does not judge
-  these M1 rules.
+- The final GDS breaks the kit's M1 spacing rules at short edges 2,577
+  times (`make check-wire-gaps`: M1.S.2 202, least 18.0 nm against 25 nm;
+  M1.S.6 2,375, least 19.3 nm against 20 nm), so `make signoff` stops at
+  the own checks. Each involves the 18 by 22 nm M1 landing of a VIA12 that
+  stands out of a pin's end; the cells and rails alone have none. The
+  router's via-in-pin test, which took the count from 29,383, leaves out a
+  landing's vertical extent at access points within three M1 widths of the
+  cell's left or right edge, and all 45,176 landings that still stand out
+  lie there. A repair needs access points chosen outside that test, and a
+  new detailed route. Sign-off's deck does not judge these M1 rules.
 - The kit's tip rules on adjacent tracks for M4 to M7 (S.3 to S.5) are not
   measured by an own check, and sign-off's deck counts them with the rules
   that stock blocks break.
 - The repaired design is not released: no `signoff run --release` was made
   of it, and release 2.0 at 3cbd1f5 keeps the three defects.
-- Hold at FF is met by 4.0 ps, on a crossbar-to-bank path
-  (`u_bank_xbar.req_addr[22]` to `g_bank[2].u_bank_rmw.mem_addr[6]`); the
-  ECO repairs hold to a 4 ps margin on its own extraction.
+- Hold at FF is met by 2.3 ps, on a crossbar-to-bank path
+  (`u_bank_xbar.req_addr[22]` to `g_bank[2].u_bank_rmw.mem_addr[6]`). The
+  ECO aims for a 4 ps margin on its own extraction, but its hold repair
+  changed nothing here (it read the endpoint at 2.4 ps and then reported a
+  final worst of 5.4 ps), and the cause was not traced.
 - The bank clock spreads are met only by the ECO's descent trim on the
-  extracted wires. In the last layout bank 3 was 18.8 ps at FF before the
-  descent and 16.3 ps after it (earliest arrivals), and `make check-clocks`
-  on the final database measured 19.1 ps against the 20 ps bound. In the
+  extracted wires. In the last layout bank 3 was 19.0 ps at FF before the
+  descent and 15.8 ps after it (earliest arrivals), and `make check-clocks`
+  on the final database measured 16.5 ps against the 20 ps bound. In the
   repair pass the first ECO's database measured 20.6 ps. A tree stage that balances to the bound unaided was not
   tried.
 - Mutants: with the ring transfer and repair benches as extra benches,
