@@ -163,7 +163,9 @@ the landing run of commit e27f5e0 727 s and that of commit 3cbd1f5 828 s.
 A clean clone of 292eb43 with an empty `HOME` passed 5 of 5 steps in 862 s
 (ci-function 393 s, ci-flow 768 s), and one of ae922c2 passed 5 of 5
 (ci-model 5 s, ci-function 423 s, ci-flow 743 s, ci-targets 36 s, ci-early
-81 s).
+81 s). One of ba2bde1 passed 5 of 5 in 852 s (ci-model 7 s, ci-function
+457 s, ci-flow 775 s, ci-targets 39 s, ci-early 77 s), beside a detailed
+route at 8 threads run at a lower priority.
 
 ## Other targets
 
