@@ -155,6 +155,33 @@ the cell abstracts. Neither was tried here.
      - 0
      - 0
 
+Trial after sign-off: access points moved after global route
+-------------------------------------------------------------
+
+A one-off trial, whose scripts are not in the tree, tested one way to
+choose access points outside the router's test. ``pin_access`` with M1 as
+the via-in-pin layer was run on the global-route database and saved; an
+OpenROAD Python script then checked every preferred access point's VIA12
+M1 landing against its pin's M1 rectangles in the cell abstract. 501 of the
+2,053 distinct preferred points (used by 86,569 pins) stood out of the
+abstract's pin, and each was moved onto a pin rectangle that holds the
+whole landing, on the same M2 track grid, with the M2 landing inside the
+cell and 18 nm clear of the other pins' M2 landings in every cell that used
+it. ``detailed_route -no_pin_access`` then routed from those points.
+
+- A control run of ``detailed_route -no_pin_access`` on the saved,
+  unmoved points repeated the stage's first iteration exactly (12,914
+  violations, 549,480 um of wire) and went on; it was stopped in its second
+  iteration.
+- With the moved points, the first iteration ended with 17,010 violations
+  and the router stopped with DRT-0206 (checkConnectivity): 204 nets had a
+  pin that no route reached, and every one of them has a moved point
+  (moves of 9 to 72 nm).
+
+Moving points after global route therefore needs each new point checked
+as the router checks its own, or the points fixed before global route; this
+was not done here.
+
 Not run or not checked
 ----------------------
 
