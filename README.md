@@ -225,7 +225,8 @@ must fail (about 8 minutes each, mostly the two builds).
   landing's vertical extent at access points within three M1 widths of the
   cell's left or right edge, and all 45,176 landings that still stand out
   lie there. A repair needs access points chosen outside that test, and a
-  new detailed route. Sign-off's deck does not judge these M1 rules.
+  new detailed route; a one-off trial that moved them into their pins after
+  global route left 204 nets unconnected (runs/22-pin-access.rst). Sign-off's deck does not judge these M1 rules.
 - The kit's tip rules on adjacent tracks for M4 to M7 (S.3 to S.5) are not
   measured by an own check, and sign-off's deck counts them with the rules
   that stock blocks break.
